@@ -78,11 +78,10 @@ detailed_route \
 check_antennas -report_file $build/route_antennas.rpt
 write_db $build/route.odb
 
+# Markers that remain do not stop the stage: the top goes on to fill, GDS and
+# sign-off, whose DRC check then fails on them, and route.rpt counts them.
 set markers [regexp -all -line {^violation type} [read [open $build/route_drc.rpt]]]
 puts "route: $markers markers after detailed route"
-if {$markers} {
-  error "detailed route left $markers markers"
-}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -98,6 +97,9 @@ global_connect
 check_supplies
 check_macros
 report_stage $build/route.rpt
+set report [open $build/route.rpt a]
+puts $report [format "%-22s %d" route_markers $markers]
+close $report
 
 write_db  $build/final.odb
 write_def $build/final.def
