@@ -166,6 +166,14 @@ ci:
 	rm -rf $(CI_BUILD)
 	mkdir -p $(CI_BUILD)
 	status=0; \
-	$(MAKE) -k -j 3 function-hop function-ring early-ring || status=1; \
+	$(MAKE) -k -j 3 function-hop function-ring early-ring four-state-ci || status=1; \
 	$(MAKE) -k early-hop floorplan-hop || status=1; \
 	exit $$status
+
+# Four-state reset check of both synthesized netlists, the hop's inside the
+# top's (about five minutes on one core).
+.PHONY: four-state-ci
+four-state-ci: flow-ring
+	NXR_HOP_NETLIST="$(CI_HOP)/synth.v" \
+	NXR_RING_NETLIST="$(CI_TOP)/synth.v $(CI_HOP)/synth.v" \
+	FOUR_STATE_BUILD=$(CI_BUILD)/four_state scripts/four_state.sh

@@ -77,3 +77,33 @@ flops.
 The next run must build each tap's gated trees to the same depth as its
 ungated tree (or give the gates a tree of their own per row) and match the
 taps at FF as well as at SS. That is open.
+
+5. Rebuild on the new floorplan
+===============================
+
+After the floorplan stage laid the top's M6 tracks on the hops' grid (run
+record "first top route"), ``make top-cts`` rebuilt floorplan, scan, grid,
+placement (7 minutes) and this stage (40 minutes, four threads). The tap
+report, the 29,186 cells and the 5,451 hold buffers came out as in the
+seventh run above.
+
+Read one corner at a time (SS only, estimates after placement), the top's
+ring registers arrive between 540.9 and 644.5 ps, while the same registers
+read 477.0 to 644.5 ps in ``cts_clock.rpt``, which the stage writes with both
+corners loaded. The late end is four gates with 64 to 76 registers each
+(``u_control_pipe.g_row[7]``, ``u_sequencer.u_access_gate`` and lanes 0 and
+4 of the west turnaround's first stage), a buffer level deeper than the other
+gates; the early end is two registers of tap 0 (the loader's request
+synchroniser and one pad stage) at 541 ps.
+
+6. Leaf trim, tried and not kept
+================================
+
+A trim of the leaves in a scratch session on this stage's tree database
+(before repair) moved late gates and leaf buffers up their own path, towards
+the tap, and put delay buffers in front of early leaves, to bring each leaf
+within 12 ps of its tap's target. It made the spread worse: moved pins loaded
+the nets above them, tap 0 reached 709 ps and the spread 452 to 708 ps once
+the new buffers were legalised, and the trim took 8 to 13 minutes. It was
+not kept. Bringing the late gates level needs the builder to give each gate
+a tree of equal depth, which is open.

@@ -29,7 +29,7 @@ The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGN
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
 | Top sign-off, flat timing, clock-buffer IR summed over both levels | | not run: the top is not routed | |
 
-The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels; on netlists it was run on a synthesized top and hop but is not part of CI. The crossings and structure checks of the top pass on its clock tree database; its timing checks need a routed database.
+The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels and on the synthesized netlists of both (31 passed, 0 failed, top with the hop inside), and CI now runs it on the netlists that it synthesizes. The crossings and structure checks of the top pass on its clock tree database; its timing checks need a routed database.
 
 ## Project checks
 
@@ -75,4 +75,4 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 bash .ci/run
 ```
 
-It calls `make ci` (about 15 minutes on 15 cores): the function checks of both levels (lock, design, bench, mutants and coverage), the hop flow from synthesis to placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, the early sign-off runs of both levels, and the floorplan check on the placed hop.
+It calls `make ci` (about 15 minutes on 15 cores): the function checks of both levels (lock, design, bench, mutants and coverage), the hop flow from synthesis to placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, the early sign-off runs of both levels, the four-state check of both synthesized netlists, and the floorplan check on the placed hop.
