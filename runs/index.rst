@@ -17,6 +17,7 @@ top_place            nxr_ring  placement   0         0       -2.9       n/a     
 hop_signoff          nxr_hop   sign-off    0         0       +5.5 (FF)  0         0      13,007 (die)
 top_cts              nxr_ring  clock tree  0         0       +5.8 (FF)  n/a       n/a    143,794 (die)
 top_route_first      nxr_ring  route       n/a       n/a     n/a        0         43,379 143,794 (die)
+top_route_second     nxr_ring  route       +27.7     0       +8.0 (FF)  0         130    143,794 (die)
 ===================  ========  ==========  ========  ======  =========  ========  =====  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -24,4 +25,7 @@ database was not kept; the second, with the fixed stage, routed and filled
 (run record "first hop route").
 
 The first top route was stopped in detailed routing with 43,379 markers; the
-hops' M6 pins were off the top's tracks (run record "first top route").
+hops' M6 pins were off the top's tracks (run record "first top route"). The
+second was stopped when detailed routing stalled at about 130 markers, most
+of them on the trunk's wide M5 wires; its slack is that of global route
+(run record "second top route").

@@ -22,6 +22,7 @@ TOP_SOURCES_bumps     = flow/scripts/top_bumps.tcl $(TOP_SETUP)
 TOP_SOURCES_place     = flow/scripts/top_place.tcl flow/scripts/top_scan_chains.tcl $(TOP_SETUP) \
                         constraints/nxr_ring.func.sdc constraints/nxr_ring.shift.sdc
 TOP_SOURCES_cts       = flow/scripts/top_cts.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_groute    = flow/scripts/top_groute.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_final     = flow/scripts/top_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_gds       = $(TOP_BUILD)/klayout.lyt
 TOP_SOURCES_picture   = flow/scripts/gds_picture.py
@@ -81,11 +82,15 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/stamps/place.sha
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(HOP_VIEWS)/nxr_hop_fast.lib $(TOP_BUILD)/stamps/cts.sha
 	$(TOP_STAGE) flow/scripts/top_cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
-# The route stage writes the DEF, the SPEF and the netlist beside the
-# database.
+# Global route and its repair are a stage of their own, so that a change to
+# detailed routing starts from groute.odb. The route stage writes the DEF,
+# the SPEF and the netlist beside the database.
 # The stages before routing run on four threads, routing on twelve.
 TOP_ROUTE_THREADS ?= 12
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/stamps/final.sha
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/stamps/groute.sha
+	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_groute.tcl > $(TOP_BUILD)/groute.log 2>&1
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/final.sha
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_route.tcl > $(TOP_BUILD)/route.log 2>&1
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
@@ -133,9 +138,10 @@ $(TOP_VIEWS_DIR)/nxr_ring_typical.lib: $(TOP_BUILD)/final.odb $(HOP_VIEWS)/nxr_h
 $(TOP_VIEWS_DIR)/nxr_ring_fast.lib: $(TOP_BUILD)/final.odb $(HOP_VIEWS)/nxr_hop_fast.lib $(TOP_BUILD)/stamps/views_FF.sha
 	TOP_CORNER=FF $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_FF.log 2>&1
 
-.PHONY: top-place top-cts top-route top-gds top-handoff top-picture top-signoff
+.PHONY: top-place top-cts top-groute top-route top-gds top-handoff top-picture top-signoff
 top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
+top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png

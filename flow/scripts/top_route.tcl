@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_route.tcl   Global and detailed routing and fill of the top
+# top_route.tcl   Detailed routing and fill of the top
 # ----------------------------------------------------------------------------
 
 set level   nxr_ring
@@ -7,7 +7,7 @@ set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 
-read_db $build/cts.odb
+read_db $build/groute.odb
 prepare_design
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -16,63 +16,32 @@ read_sdc_checked $root/constraints/nxr_ring.func.sdc
 set_wire_rc -clock -layer M6
 
 # ----------------------------------------------------------------------------
-# Layers
+# Trunk width on M5
 # ----------------------------------------------------------------------------
-# Signals use M2 to M7; M8 and M9 carry power only. Clock wires keep to M4 and
-# above. With the clock on M5 to M7 only, every horizontal clock wire of the
-# control pipeline's gated trees had to share M6 in the 10.8 um south band,
-# and global route did not converge in 100 iterations; with M4 as well and a
-# reduction of 0.10 it ended without overflow. The top uses about a tenth of
-# its routing, so the smaller reduction costs nothing elsewhere.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.10
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-# With pin access computed ahead of it, global route had not converged after
-# 80 iterations; without, it converged after 5. The stage goes on with any
-# overflow that remains, which the detailed router's markers then show.
-global_route \
-  -congestion_iterations  30 \
-  -congestion_report_file $build/congestion.rpt \
-  -allow_congestion \
-  -verbose
-estimate_parasitics -global_routing
-report_timing $build/groute_timing.rpt
-
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
-# The trunk keeps its buffers. Scan enable and test mode are free and their
-# own paths cut, as after the tree.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match trunk_* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
+# The tree stage gives the trunk double width on M5 to M7. On M5, where the
+# hops' clock pins are 24 nm wide, the double-width wires left about 80
+# non-rectangular shapes (the deck's RECTONLY rule) that seven iterations of
+# detailed route did not remove. The trunk is routed at the default width on
+# M5, with double spacing, and double width on M6 and M7 as the plan has it.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule trunk_rule]
+if {$trunk_rule eq "NULL"} {
+  error "the tree stage's trunk_rule is missing"
 }
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_design
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold  -hold_margin  8
-unset_path_exceptions -from [get_ports {scan_en test_mode}]
-read_sdc_checked $root/constraints/nxr_ring.func.sdc
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_timing $build/groute_repair_timing.rpt
-write_db $build/groute.odb
+set m5_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer M5]]
+$m5_rule setWidth [[[ord::get_db_tech] findLayer M5] getWidth]
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# A marker report is written after every iteration (route_drc.rpt-N), so a
+# route that stalls can be judged while it runs. The iterations are bounded:
+# once below a hundred markers each one took 10 to 15 minutes at twelve
+# threads, and the markers that remain go to sign-off's DRC.
 detailed_route \
   -output_drc           $build/route_drc.rpt \
   -output_maze          $build/route_maze.log \
-  -droute_end_iter      64 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter      12 \
   -verbose              1
 
 check_antennas -report_file $build/route_antennas.rpt

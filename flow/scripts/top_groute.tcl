@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# top_groute.tcl   Global route and repair of the top
+# ----------------------------------------------------------------------------
+
+set level   nxr_ring
+set corners {SS FF}
+source [file dirname [info script]]/common_setup.tcl
+source [file dirname [info script]]/top_setup.tcl
+
+read_db $build/cts.odb
+prepare_design
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set ::clock_tree_built 1
+read_sdc_checked $root/constraints/nxr_ring.func.sdc
+set_wire_rc -clock -layer M6
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Signals use M2 to M7; M8 and M9 carry power only. Clock wires keep to M4 and
+# above. With the clock on M5 to M7 only, every horizontal clock wire of the
+# control pipeline's gated trees had to share M6 in the 10.8 um south band,
+# and global route did not converge in 100 iterations; with M4 as well and a
+# reduction of 0.10 it ended without overflow. The top uses about a tenth of
+# its routing, so the smaller reduction costs nothing elsewhere.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# With pin access computed ahead of it, global route had not converged after
+# 80 iterations; without, it converged after 5. The stage goes on with any
+# overflow that remains, which the detailed router's markers then show.
+global_route \
+  -congestion_iterations  30 \
+  -congestion_report_file $build/congestion.rpt \
+  -allow_congestion \
+  -verbose
+estimate_parasitics -global_routing
+report_timing $build/groute_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# The trunk keeps its buffers. Scan enable and test mode are free and their
+# own paths cut, as after the tree.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match trunk_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold  -hold_margin  8
+unset_path_exceptions -from [get_ports {scan_en test_mode}]
+read_sdc_checked $root/constraints/nxr_ring.func.sdc
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_timing $build/groute_repair_timing.rpt
+write_db $build/groute.odb
+
