@@ -8,7 +8,7 @@ The picture is made by `flow/scripts/layout_picture.py` from the placed top of t
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the routed hop (run record "hop sign-off"). The top level is not: its clock trunk and trees are built, but its first route was stopped in detailed routing, because the hops' M6 ring pins were off the top's M6 tracks (run record "first top route"). The floorplan now lays those tracks on the hops' grid, and the top's placement, tree, route and whole sign-off run are open. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the routed hop (run record "hop sign-off"). The top level is not: it has been placed, given its clock trunk and trees, and globally routed without overflow from the floorplan whose M6 tracks lie on the hops' grid, but its detailed route stalled at about 130 markers, most of them on the trunk's double-width M5 wires (run record "second top route"). The route stage now routes the trunk at default width on M5 and reports its markers after every iteration; the top's routed database, GDS, views and whole sign-off run are open. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,13 +20,14 @@ The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGN
 | Hop utilization | 46% | 49.1% (missed) | hop_signoff |
 | Hop tree latency, spread at SS | 230 ps, 25 ps (plan) | 281 ps, 36 ps (missed) | hop_signoff |
 | SLVT share | at most 25% of cells | 10.5% in the hop, 1.7% in the top after its tree | hop_signoff, top_cts |
-| Ring insertion from the corner pin | at most 600 ps | about 645 ps estimated after the top's tree (missed) | top_cts |
-| Skew across partitions and turnarounds | at most 100 ps | about 168 ps among the top's ring registers, estimated (missed) | top_cts |
+| Ring insertion from the corner pin | at most 600 ps | 644.5 ps estimated after the top's tree at SS, top registers (missed); the hops' registers reach about 599 ps (trunk 317 ps and the hop view's 281.9 ps) | top_cts |
+| Skew across partitions and turnarounds | at most 100 ps | top registers 540.9 to 644.5 ps at SS, one corner loaded (104 ps, missed); 167.5 ps in the stage's report, read with both corners loaded | top_cts |
 | Top outline | about 4:1, channels at most 12 um | 3.64:1, 10.8 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze |
 | Scan shift through every chain | no mismatch | hop 8 of 8, top 12 of 12 (netlist after the top's tree) | top_route_first |
 | BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (netlist after the top's tree) | top_route_first |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
+| Top route | no overflow, no marker | global route 0 overflow; detailed route stalled at 130 markers and was stopped | top_route_second |
 | Top sign-off, flat timing, clock-buffer IR summed over both levels | | not run: the top is not routed | |
 
 The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels and on the synthesized netlists of both (31 passed, 0 failed, top with the hop inside), and CI now runs it on the netlists that it synthesizes. The crossings and structure checks of the top pass on its clock tree database; its timing checks need a routed database.
