@@ -88,3 +88,13 @@ the tree stage), while the north band holds at most 15%.
 - The router writes a marker report after every iteration
   (``-drc_report_iter_step 1``) and stops after 12 iterations; markers that
   remain go on to fill, GDS and sign-off's DRC.
+
+6. Third route, from the same global route
+==========================================
+
+The route stage with the changes above (``make top-route``, twelve threads)
+ran from this run's ``groute.odb``. After iteration 0 (33 minutes) it had
+18,342 markers, against 18,696 in the second route, and none of them M5
+rectangle-only markers (281 after iteration 0 of the second route, 123 after
+its iteration 3); five M6 rectangle-only markers remain. So the trunk's wide
+M5 rule was the source of those markers.
