@@ -99,7 +99,9 @@ $(HOP_BUILD)/klayout.lyt: $(HOP_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(HOP_LEFS) --reference-dir $(HOP_BUILD)
 
+# The stamp reads the technology file, so that is made first.
 HOP_SOURCES_gds = $(HOP_BUILD)/klayout.lyt
+$(HOP_BUILD)/stamps/gds.sha: $(HOP_BUILD)/klayout.lyt
 $(HOP_BUILD)/final.gds: $(HOP_BUILD)/final.def $(HOP_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
 	  -rd design_name=nxr_hop \

@@ -110,6 +110,8 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 
+# The stamp reads the technology file, so that is made first.
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/klayout.lyt
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(HOP_BUILD)/final.gds $(TOP_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
 	  -rd design_name=nxr_ring \
