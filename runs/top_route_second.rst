@@ -98,3 +98,8 @@ ran from this run's ``groute.odb``. After iteration 0 (33 minutes) it had
 rectangle-only markers (281 after iteration 0 of the second route, 123 after
 its iteration 3); five M6 rectangle-only markers remain. So the trunk's wide
 M5 rule was the source of those markers.
+
+The third route did not finish: its machine was replaced during its second
+iteration, and every build file was lost with it. The top was then rebuilt
+from the committed files and routed with the same stage (run record "third
+top route").
