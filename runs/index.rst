@@ -18,6 +18,8 @@ hop_signoff          nxr_hop   sign-off    0         0       +5.5 (FF)  0       
 top_cts              nxr_ring  clock tree  0         0       +5.8 (FF)  n/a       n/a    143,794 (die)
 top_route_first      nxr_ring  route       n/a       n/a     n/a        0         43,379 143,794 (die)
 top_route_second     nxr_ring  route       +27.7     0       +8.0 (FF)  0         130    143,794 (die)
+hop_rebuild          nxr_hop   sign-off    0         0       +1.7 (FF)  0         0      13,007 (die)
+top_route_third      nxr_ring  sign-off    0         0       -12.6 (FF) 0         9      143,794 (die)
 ===================  ========  ==========  ========  ======  =========  ========  =====  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -29,3 +31,8 @@ hops' M6 pins were off the top's tracks (run record "first top route"). The
 second was stopped when detailed routing stalled at about 130 markers, most
 of them on the trunk's wide M5 wires; its slack is that of global route
 (run record "second top route").
+
+The hop was rebuilt from a clean checkout on a new machine and signed off
+again (run record "hop rebuild"); the top was built on it and routed to 9
+markers, streamed and signed off whole with its misses listed (run record
+"third top route").

@@ -2,35 +2,40 @@
 
 Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chip, one of the chip's four rings. Eight identical hop partitions (`nxr_hop`, instances `u_hop0` to `u_hop7`) sit in a row, one per processor cluster, and the top level (`nxr_ring`) holds the two end turnarounds, the slot sequencer, the schedule loader behind a 32-bit AHB-Lite slave, the memory BIST of all 16 schedule SRAMs and an IEEE 1149.1 test access port. Each hop moves 7 lanes of 64 bits per direction every ring cycle (448 bits, 477.9 Gb/s at 1.0667 GHz), passing, dropping or copying each frame as its compiled schedule says. The design is implemented in ASAP7 at 0.9375 ns.
 
-![Placed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the M1 rails of the channels and bands](doc/images/layout.png)
+![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/layout.png)
 
-The picture is made by `flow/scripts/layout_picture.py` from the placed top of the run record "top placement". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop sign-off").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "third top route". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop rebuild").
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the routed hop (run record "hop sign-off"). The top level is not: it has been placed, given its clock trunk and trees, and globally routed without overflow from the floorplan whose M6 tracks lie on the hops' grid, but its detailed route stalled at about 130 markers, most of them on the trunk's double-width M5 wires (run record "second top route"). The route stage now routes the trunk at default width on M5 and reports its markers after every iteration; the top's routed database, GDS, views and whole sign-off run are open. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. It is routed, streamed with the hops' layout and has its views, and `signoff run signoff/nxr_ring.toml` has run whole in both modes with the power virus: it fails on scan enable slew (one unbuffered net of 6,183 flop pins), nine router markers, 85 DRC markers (most from the trunk's double-width rule on M6 and M7), untapped wells, FF hold on the cluster inputs (-12.6 ps), clock slew at TT and IR drop (1.96%), each listed in `signoff/pending` (run record "third top route"). The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Hop cells | nearest 23,500 | 24,007 at LANES = 7 | first_synthesis |
-| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_signoff; sign-off bench at both levels |
-| Hop sign-off | SIGNOFF PASS | PASS, 28 checks | hop_signoff |
-| Hop setup, hold slack | 0 or more | +25.8 ps (SS), +5.5 ps (FF) | hop_signoff |
-| Hop static IR drop at virus power | 0.6% | 0.40% | hop_signoff |
-| Hop utilization | 46% | 49.1% (missed) | hop_signoff |
-| Hop tree latency, spread at SS | 230 ps, 25 ps (plan) | 281 ps, 36 ps (missed) | hop_signoff |
-| SLVT share | at most 25% of cells | 10.5% in the hop, 1.7% in the top after its tree | hop_signoff, top_cts |
-| Ring insertion from the corner pin | at most 600 ps | 644.5 ps estimated after the top's tree at SS, top registers (missed); the hops' registers reach about 599 ps (trunk 317 ps and the hop view's 281.9 ps) | top_cts |
-| Skew across partitions and turnarounds | at most 100 ps | top registers 540.9 to 644.5 ps at SS, one corner loaded (104 ps, missed); 167.5 ps in the stage's report, read with both corners loaded | top_cts |
-| Top outline | about 4:1, channels at most 12 um | 3.64:1, 10.8 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze |
-| Scan shift through every chain | no mismatch | hop 8 of 8, top 12 of 12 (netlist after the top's tree) | top_route_first |
-| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (netlist after the top's tree) | top_route_first |
+| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_rebuild; top_route_third |
+| Hop sign-off | SIGNOFF PASS | PASS, 29 checks | hop_rebuild |
+| Hop setup, hold slack | 0 or more | +33.4 ps (SS), +1.7 ps (FF) | hop_rebuild |
+| Hop static IR drop at virus power | 0.6% | 0.42% | hop_rebuild |
+| Hop utilization | 46% | 48.9% (missed) | hop_rebuild |
+| Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 283.1 ps, 61.6 ps (missed) | hop_rebuild |
+| SLVT share | at most 25% of cells | 10.55% in the hop, 1.80% in the top | top_route_third (`make checks`) |
+| Top sign-off | SIGNOFF PASS | FAIL: routing, ir, drc, lvs, slack, clocks, electrical (listed in `signoff/pending`) | top_route_third |
+| Top setup, hold slack (sign-off) | 0 or more | +78.2 ps (SS), -12.6 ps (FF, 1,347 endpoints, missed) | top_route_third |
+| Flat timing, both netlists and parasitics | 0 or more | setup +67.5 ps (SS), hold -16.6 ps (FF, missed) | top_route_third (`make checks`) |
+| Ring insertion from the corner pin | at most 600 ps | 712.5 ps with 5% OCV (missed), latest in the control pipeline | top_route_third (`make checks`) |
+| Skew across partitions and turnarounds | at most 100 ps | 207.7 ps with OCV (missed); trunk leaves 9.3 ps (limit 15) | top_route_third (`make checks`) |
+| Top static IR drop at virus power | 1.6% | 1.96% (missed) | top_route_third |
+| Clock-buffer IR, both levels summed | at most 1.6% | 2.09% at a hop 7 clock buffer (missed) | top_route_third (`make checks`) |
+| Top outline | about 4:1, channels at most 12 um | 3.64:1, south band 10.26 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze, top_route_third |
+| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_route_third (`make checks`) |
+| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_route_third (`make checks`) |
+| Four-state after reset | no unknown control output | 30 passed, 1 failed: the top's scan outputs on the final netlist (missed) | top_route_third (`make checks`) |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
-| Top route | no overflow, no marker | global route 0 overflow; detailed route stalled at 130 markers and was stopped | top_route_second |
-| Top sign-off, flat timing, clock-buffer IR summed over both levels | | not run: the top is not routed | |
+| Top route | no overflow, no marker | global route 0 overflow; 9 markers after 13 iterations | top_route_third |
 
-The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels and on the synthesized netlists of both (31 passed, 0 failed, top with the hop inside), and CI now runs it on the netlists that it synthesizes. The crossings and structure checks of the top pass on its clock tree database; its timing checks need a routed database.
+The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels and on the synthesized netlists of both (31 passed, 0 failed, top with the hop inside), and CI runs it on the netlists that it synthesizes; on the final netlists the top's scan outputs, driven by the last flop of each chain, stay unknown after reset. The top's ECO stage (`flow/scripts/top_eco.tcl`, hold repair and reroute of the marked nets) is not yet in the make files: its first run was stopped in detailed route.
 
 ## Project checks
 
@@ -76,4 +81,4 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 bash .ci/run
 ```
 
-It calls `make ci` (about 15 minutes on 15 cores): the function checks of both levels (lock, design, bench, mutants and coverage), the hop flow from synthesis to placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, the early sign-off runs of both levels, the four-state check of both synthesized netlists, and the floorplan check on the placed hop.
+It calls `make ci` (about 25 minutes on 15 cores): the function checks of both levels (lock, design, bench, mutants and coverage), the hop flow from synthesis to placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, the early sign-off runs of both levels, the four-state check of both synthesized netlists, and the floorplan check on the placed hop.
