@@ -160,7 +160,13 @@ What fails, and the cause as far as it was traced:
 - ``electrical``: scan enable drives 6,183 flop SE pins (6,348 at SS) over
   one net, ``scan_en_buffered7392``, with a slew up to 570 ns. The repair
   steps of the flow left this net unbuffered; it is the same net as the M3
-  markers and the router's large-net warning. It needs its own buffer tree.
+  markers and the router's large-net warning. The likely cause, read from
+  the placement stage and not yet tried: ``repair_design`` in
+  ``top_place.tcl`` runs with the functional SDC, whose case analysis holds
+  scan enable at 0, so the net is a constant there and is not repaired; the
+  later repairs do free scan enable, but only for timing. Releasing the case
+  analysis around that ``repair_design`` should give the net a buffer tree,
+  and needs the top rebuilt from placement.
 - ``routing``: the nine router markers of section 3.
 - ``drc``: M6.W.3 (6) and M7.W.3 (4) forbid a width that is an even
   multiple of the minimum, which is what the trunk's double-width rule
