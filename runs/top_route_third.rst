@@ -183,4 +183,12 @@ What fails, and the cause as far as it was traced:
 6. Recorded run
 ===============
 
-RECORDED_PLACEHOLDER
+With ``signoff/pending`` in place, ``signoff run signoff/nxr_ring.toml -j 8
+--record`` (45 minutes, beside the hop's recorded run) gave the same figures
+and wrote the top's rows of ``runs/signoff.csv``::
+
+    SIGNOFF OPEN nxr_ring (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+The hop's rows were written again from the rebuilt hop by
+``signoff run signoff/nxr_hop.toml -j 4 --record``, which ended in SIGNOFF
+PASS (28 passed, record not applicable in a recording run).
