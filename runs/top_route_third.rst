@@ -106,9 +106,10 @@ Clock-buffer IR, both levels    did not run            1.6%
 
 - The four-state miss is ``scan_out`` of the top, unknown in 3,827 samples
   from 15 ns on: in the routed netlist each scan output is driven by the last
-  flop of its chain, which has no reset, and the RTL and synthesized netlist
-  (where the port is tied low) pass. The check counts the scan outputs among
-  the outputs that must be known after reset.
+  flop of its chain, which has no reset (read from the failing sample, not
+  traced gate by gate). The RTL and the synthesized netlist, which have no
+  chains yet, pass. The check counts the scan outputs among the outputs that
+  must be known after reset.
 - The FF hold misses (-16.6 ps, TNS -10,978.4 ps) are on the cluster inject
   inputs into the hops' input registers (``hold_boundary.rpt``): the ports'
   minimum input delay is 0 and the hop's clock arrives after the trunk, so
