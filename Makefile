@@ -137,6 +137,17 @@ check-fails:
 	    echo "FAIL scan_shift.$$fault - chain 1 did not fail, see $(CHECKS_BUILD)/scan_$$fault.log"; status=1; \
 	  fi; \
 	done; \
+	mkdir -p $(CHECKS_BUILD)/scan_gate; \
+	for input in test_mode_buffered other_in; do \
+	  sed "s/GATE_INPUT/$$input/" tests/cases/scan_trace_gate.v > $(CHECKS_BUILD)/scan_gate/$$input.v; \
+	done; \
+	if python3 tests/scan/scan_trace.py nxr_hop $(CHECKS_BUILD)/scan_gate/test_mode_buffered.v > $(CHECKS_BUILD)/scan_gate/good.log 2>&1 && \
+	   ! python3 tests/scan/scan_trace.py nxr_hop $(CHECKS_BUILD)/scan_gate/other_in.v > $(CHECKS_BUILD)/scan_gate/bad.log 2>&1 && \
+	   grep -q '^error: chain 0 ends' $(CHECKS_BUILD)/scan_gate/bad.log; then \
+	  echo "PASS scan_trace.gate - a scan output gate passes with test mode and ends the chain with another input"; \
+	else \
+	  echo "FAIL scan_trace.gate - see $(CHECKS_BUILD)/scan_gate"; status=1; \
+	fi; \
 	BIST_NETLIST_BUILD=$(CHECKS_BUILD)/bist_stuck scripts/bist_netlist.sh tests/cases/bist_sram_stuck_bit.args \
 	  > $(CHECKS_BUILD)/bist_stuck.log 2>&1; \
 	if grep -q '^FAIL ahb.hop5.west ' $(CHECKS_BUILD)/bist_stuck.log; then \

@@ -144,9 +144,14 @@ foreach iterm $top_sinks {
 }
 puts "cts: trunk of [llength $trunk] buffers, [llength $top_sinks] top sinks on 8 taps"
 
-# Double width and spacing on every trunk net
+# Wide wires at double spacing on every trunk net. The deck forbids a width
+# that is an even multiple of the minimum (M6.W.3, M7.W.3): the plan's double
+# width left 10 markers at the trunk's wire ends in the third top route. M6
+# and M7 therefore take three times the minimum width, the least odd
+# multiple above double, and M5 twice (the route stage sets M5 back to its
+# default width).
 create_ndr -name trunk_rule \
-  -width   {M5 0.048 M6 0.064 M7 0.064} \
+  -width   {M5 0.048 M6 0.096 M7 0.096} \
   -spacing {M5 0.048 M6 0.064 M7 0.064}
 foreach inst $trunk {
   assign_ndr -ndr trunk_rule -net [[[$inst findITerm Y] getNet] getName]
@@ -192,6 +197,59 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         20 \
   -sink_clustering_max_diameter 30
+
+# ----------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------------
+# The builder can hang a small group of registers on a leaf buffer far from
+# them: in the third top route, six control-pipeline registers in the south
+# band were clocked by a leaf buffer 78 um north in the east turnaround, and
+# their clock pins had 95 ps of slew at TT against 60. A leaf buffer more
+# than 30 um from one of its sinks (the builder's cluster diameter) moves to
+# the middle of its sinks, and the legalizer places it there.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $sinks]} continue
+  if {[lsearch -exact $trunk $driver] >= 0} continue
+  set leaf 1
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ni {CLK}} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set far   [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$far <= 30.0 * $units} continue
+  set x [expr {round($sum_x / [llength $sinks])}]
+  set y [expr {round($sum_y / [llength $sinks])}]
+  puts [format "cts: leaf %s moved from (%.1f, %.1f) to (%.1f, %.1f), %d sinks up to %.1f um away" \
+    [$driver getName] [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks] [ord::dbu_to_microns [expr {round($far)}]]]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+puts "cts: $moved leaf buffers moved to their sinks"
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc_checked $root/constraints/nxr_ring.func.sdc

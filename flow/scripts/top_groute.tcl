@@ -44,19 +44,37 @@ report_timing $build/groute_timing.rpt
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# The trunk keeps its buffers. Scan enable and test mode are free and their
-# own paths cut, as after the tree.
+# The trunk keeps its buffers. Scan enable and test mode are free, so that
+# repair_design sees their nets too, and their own paths are cut for timing
+# repair, as after the tree.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match trunk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_design
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
 set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Hold of the cluster inject inputs into the hops. Against the SDC's own
+# reference register, the hops' clock pins arrive 12 ps and that register
+# 48 ps earlier at FF once routed than global route estimates here: in the
+# third top route a path with 25 ps of hold slack at this point missed by
+# 12.6 ps at sign-off, and 1,347 such endpoints missed. For this repair
+# only, those inputs change 40 ps earlier than the SDC allows, with the SDC's
+# reference pin; the SDC's own delay is put back before it is read again.
+set reference_keys [array names ::clock_arrival::chosen ring_clk,*]
+if {[llength $reference_keys] != 1} {
+  error "expected one reference register of ring_clk from the SDC, found [llength $reference_keys]"
+}
+set reference [list -clock ring_clk -reference_pin $::clock_arrival::chosen([lindex $reference_keys 0])]
+puts "groute: cluster inputs repaired against [get_full_name $::clock_arrival::chosen([lindex $reference_keys 0])]"
+set cluster_inputs [get_ports {cluster*_inject_data cluster*_inject_valid}]
+set_input_delay {*}$reference -min -40 $cluster_inputs
 repair_timing -hold  -hold_margin  8
+set_input_delay {*}$reference -min 0 $cluster_inputs
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 read_sdc_checked $root/constraints/nxr_ring.func.sdc
 global_route -start_incremental

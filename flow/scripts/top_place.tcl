@@ -33,6 +33,12 @@ foreach name {scan_en test_mode} {
     -buffer_name ${name}_port_buffer -net_name ${name}_buffered
 }
 
+# Scan enable and test mode are left free from here to the report, as in the
+# hop. Held by the functional case analysis, their nets are constant, and
+# repair_design passed over them: the third top route left scan enable as
+# one unbuffered net of 6,191 pins, with a slew of up to 570 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -60,6 +66,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------------
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 check_macros
 check_supplies
 check_constraints

@@ -33,15 +33,17 @@ $m5_rule setWidth [[[ord::get_db_tech] findLayer M5] getWidth]
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# A marker report is written after every iteration (route_drc.rpt-N), so a
-# route that stalls can be judged while it runs. The iterations are bounded:
-# once below a hundred markers each one took 10 to 15 minutes at twelve
-# threads, and the markers that remain go to sign-off's DRC.
+# The router keeps a marker report of every iteration (route_drc.rpt-N.rpt),
+# but writes them only when detailed route ends; the log's marker count per
+# iteration is what shows a stalling route while it runs. The iterations are
+# bounded: in the third top route, once below a hundred markers each one took
+# 10 to 15 minutes at twelve threads, and the markers that remain go to
+# sign-off's DRC.
 detailed_route \
   -output_drc           $build/route_drc.rpt \
   -output_maze          $build/route_maze.log \
   -drc_report_iter_step 1 \
-  -droute_end_iter      12 \
+  -droute_end_iter      16 \
   -verbose              1
 
 check_antennas -report_file $build/route_antennas.rpt

@@ -116,4 +116,40 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# ----------------------------------------------------------------------------
+# Scan outputs held low outside test mode
+# ----------------------------------------------------------------------------
+# The last flop of a chain has no reset, so a scan output driven by it
+# straight would stay unknown after reset in functional mode. Each scan
+# output passes an AND gate with test mode, behind the port's buffer: low
+# in functional mode, as the RTL has it, and the chain's data in test mode.
+set test_mode_net [$block findNet test_mode_buffered]
+if {$test_mode_net eq "NULL"} {
+  error "no test_mode_buffered net to gate the scan outputs with"
+}
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[$bterm getName] has no port buffer to gate behind"
+  }
+  set input [$buffer findITerm A]
+  set data  [$input getNet]
+  set gate  [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated
+  $input disconnect
+  $input connect $gated
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+}
+
 puts "scan: chains [join [lmap {chain length} $chain_lengths {format "%s of %d" $chain $length}] {, }] flops"

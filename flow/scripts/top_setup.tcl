@@ -13,14 +13,18 @@ foreach corner $corners {
 # Bumps
 # ----------------------------------------------------------------------------
 # Bump centres on a 50 um grid centred on the die, VDD and VSS alternating in
-# both directions, as a list of {net x y}.
+# both directions, as a list of {net x y}. The grid covers the whole outline:
+# it has as many columns and rows as leave no edge more than half a pitch
+# from the nearest bump. Rounded down, as in the third top route, the grid
+# had 14 x 3 bumps and left 49 um without a bump along the south and north
+# edges, where the trunk and its worst drop lie.
 proc bump_sites {} {
   set die     [[ord::get_db_block] getDieArea]
   set width   [ord::dbu_to_microns [$die dx]]
   set height  [ord::dbu_to_microns [$die dy]]
   set pitch   50.0
-  set columns [expr {int($width / $pitch)}]
-  set rows    [expr {int($height / $pitch)}]
+  set columns [expr {int(ceil($width / $pitch - 1e-6))}]
+  set rows    [expr {int(ceil($height / $pitch - 1e-6))}]
   set first_x [expr {($width - $pitch * ($columns - 1)) / 2}]
   set first_y [expr {($height - $pitch * ($rows - 1)) / 2}]
   set sites {}

@@ -18,6 +18,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+AND_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_\w+$")
+TEST_MODE = "test_mode"
 
 
 class Module:
@@ -181,8 +183,37 @@ def pin_bit(pins, pin, index=0):
     return bits[len(bits) - 1 - index]
 
 
+def from_port(module, bit, port):
+    """True when a net bit is the input port, or is driven from it through buffers."""
+    if not hasattr(module, "drivers"):
+        module.drivers = {}
+        for index, (cell, _, pins) in enumerate(module.instances):
+            output = pin_bit(pins, "Y")
+            if output is not None:
+                module.drivers[output] = index
+        module.alias_sources = {}
+        for source, targets in module.aliases.items():
+            for target in targets:
+                module.alias_sources[target] = source
+    seen = set()
+    while bit is not None and bit not in seen:
+        seen.add(bit)
+        if bit == port and module.ports.get(port, ("",))[0] == "input":
+            return True
+        if bit in module.alias_sources:
+            bit = module.alias_sources[bit]
+            continue
+        index = module.drivers.get(bit)
+        if index is None or not BUFFER.match(module.instances[index][0]):
+            return False
+        bit = pin_bit(module.instances[index][2], "A")
+    return False
+
+
 def chain_ends(module, bit, hop_chains):
-    """Next chain elements reached from a net bit through buffers and inverters."""
+    """Next chain elements reached from a net bit through buffers, inverters and
+    AND gates whose other input is the test mode port (test mode is high in a
+    shift)."""
     found = []
     stack = [(bit, 0)]
     seen = set()
@@ -205,6 +236,11 @@ def chain_ends(module, bit, hop_chains):
                 output = pin_bit(pins, "Y")
                 if output is not None:
                     stack.append((output, inversions + (1 if INVERTER.match(cell) else 0)))
+            elif AND_GATE.match(cell) and pin in ("A", "B"):
+                other = pin_bit(pins, "B" if pin == "A" else "A")
+                output = pin_bit(pins, "Y")
+                if output is not None and from_port(module, other, TEST_MODE):
+                    stack.append((output, inversions))
     return found
 
 
