@@ -123,10 +123,16 @@ foreach inst [$block getInsts] {
 # straight would stay unknown after reset in functional mode. Each scan
 # output passes an AND gate with test mode, behind the port's buffer: low
 # in functional mode, as the RTL has it, and the chain's data in test mode.
-set test_mode_net [$block findNet test_mode_buffered]
-if {$test_mode_net eq "NULL"} {
-  error "no test_mode_buffered net to gate the scan outputs with"
+# Test mode is taken behind its port buffer, the one load of the port's net.
+set test_mode_loads [[[$block findBTerm test_mode] getNet] getITerms]
+if {[llength $test_mode_loads] != 1} {
+  error "test_mode drives [llength $test_mode_loads] pins, not its port buffer alone"
 }
+set test_mode_buffer [[lindex $test_mode_loads 0] getInst]
+if {![string match BUF* [[$test_mode_buffer getMaster] getName]]} {
+  error "test_mode drives [$test_mode_buffer getName], which is not a buffer"
+}
+set test_mode_net [[$test_mode_buffer findITerm Y] getNet]
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
