@@ -68,7 +68,14 @@ set m8_offset  [expr {fmod([lindex $first_bump 2] - $m8_pitch / 4 - $core_y, $m8
 # ----------------------------------------------------------------------------
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 
+# The rails are on M1 and M2, joined along their length, as in the hop and
+# the platform's own grid. With M1 rails alone, each stack from a rail to an
+# M7 strap began with a row of seven V1 cuts on a short M2 bar that ends 2 nm
+# past its outer cuts; in the third top route all 75 V1.S.3 markers (V1
+# corner spacing without an M2 end cap) lay at those outer cuts, beside the
+# cells' own V1.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
@@ -79,7 +86,8 @@ add_pdn_connect -grid top -layers {M7 M8}
 # the stacks from the rails, like those of the hop connections below, are
 # spread to 0.078 um. Its default V8 arrays fail the GDS wire check, so the
 # V8 cuts are spread to 0.114 um.
-add_pdn_connect -grid top -layers {M1 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
