@@ -80,11 +80,13 @@ CHECKS_BUILD ?= build/checks
 FLAT_RUNS     = flat-SS-func flat-FF-func flat-SS-shift flat-FF-shift
 STA           = sta -no_init -no_splash -exit
 
+PYTHON_EXE   ?= python3
+
 .PHONY: checks check-scan check-bist check-four-state check-targets check-clock-ir \
-        check-insertion check-skew $(FLAT_RUNS)
+        check-wells check-insertion check-skew $(FLAT_RUNS)
 checks:
 	status=0; \
-	$(MAKE) -k -j 3 check-scan check-bist check-four-state check-targets check-clock-ir || status=1; \
+	$(MAKE) -k -j 3 check-scan check-bist check-four-state check-targets check-clock-ir check-wells || status=1; \
 	$(MAKE) -k -j 3 $(FLAT_RUNS) check-insertion check-skew || status=1; \
 	exit $$status
 
@@ -104,6 +106,11 @@ check-targets:
 
 check-clock-ir:
 	openroad -python -exit -no_init -threads 2 scripts/check_clock_ir.py
+
+# The sign-off command's well check counts the hops' n-wells at the top but
+# not the hops' taps, so this check reads the top's GDS flat in its place.
+check-wells:
+	$(PYTHON_EXE) scripts/check_wells.py $(TOP_BUILD)/final.gds
 
 $(FLAT_RUNS): flat-%:
 	FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) FLAT_THREADS=1 \
@@ -147,6 +154,15 @@ check-fails:
 	  echo "PASS scan_trace.gate - a scan output gate passes with test mode and ends the chain with another input"; \
 	else \
 	  echo "FAIL scan_trace.gate - see $(CHECKS_BUILD)/scan_gate"; status=1; \
+	fi; \
+	mkdir -p $(CHECKS_BUILD)/wells_case; \
+	$(PYTHON_EXE) tests/cases/wells_case.py $(CHECKS_BUILD)/wells_case/untapped.gds; \
+	if $(PYTHON_EXE) scripts/check_wells.py $(CHECKS_BUILD)/wells_case/untapped.gds > $(CHECKS_BUILD)/wells_case/check.log 2>&1; then \
+	  echo "FAIL check_wells.untapped - passed a block well without a tap, see $(CHECKS_BUILD)/wells_case/check.log"; status=1; \
+	elif grep -q '^FAIL wells - 1 of 3 n-wells' $(CHECKS_BUILD)/wells_case/check.log; then \
+	  echo "PASS check_wells.untapped - fails on the one block well without a tap"; \
+	else \
+	  echo "FAIL check_wells.untapped - did not name the one untapped well, see $(CHECKS_BUILD)/wells_case/check.log"; status=1; \
 	fi; \
 	BIST_NETLIST_BUILD=$(CHECKS_BUILD)/bist_stuck scripts/bist_netlist.sh tests/cases/bist_sram_stuck_bit.args \
 	  > $(CHECKS_BUILD)/bist_stuck.log 2>&1; \
