@@ -49,6 +49,7 @@ The sign-off command makes most checks. The project's own scripts cover what it 
 | `scripts/bist_netlist.sh` | BIST of all 16 SRAMs on the top netlist with the hop netlists, started from AHB and from the TAP |
 | `scripts/check_targets.py` | hop utilization (46%), channels and bands (at most 12 um), SLVT share of each level (at most 25%) |
 | `scripts/check_clock_ir.py` | static drop at every clock buffer and gate, summed over both levels (at most 1.6%) |
+| `scripts/check_wells.py` | every n-well of the top's GDS, read flat with the hops' layout, reaches a tap cell; it stands in for the sign-off command's well check at the top, which counts the hops' n-wells but not the hops' taps |
 | `scripts/flat_timing.tcl` | flat setup and hold of the top with the hop netlists and each level's parasitics, one corner and mode a run |
 | `scripts/clock_insertion.tcl`, `scripts/clock_skew.tcl` | ring-clock insertion from the corner pin (at most 600 ps) and skew across partitions and turnarounds (at most 100 ps) |
 
