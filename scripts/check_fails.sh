@@ -52,6 +52,7 @@ nxr_ring  ring_clk_west  ring_clk_corner
 nxr_ring  pin_layer      signal_layers
 nxr_ring  wire_layer     signal_layers
 nxr_ring  scan_break     scan_chains
+nxr_ring  scan_gate      scan_chains
 "
 
 floorplan() {

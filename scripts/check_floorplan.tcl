@@ -635,6 +635,22 @@ proc through_cell {inst} {
   return [expr {[regexp $::buffer_pattern $name] || [regexp $::inverter_pattern $name]}]
 }
 
+# An AND gate whose other input comes from the test_mode port passes the
+# chain in test mode: the top holds its scan outputs low outside test mode
+# so.
+proc scan_out_gate {inst} {
+  if {![regexp {^AND2x} [master_name $inst]]} {
+    return 0
+  }
+  foreach pin {A B} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [source_port $net] eq "test_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_iterms {inst} {
   set outputs {}
   foreach iterm [$inst getITerms] {
@@ -669,7 +685,7 @@ proc chain_loads {net} {
         }
       } elseif {$pin eq "SI" && [regexp $::scan_flop_pattern [master_name $inst]]} {
         lappend loads [list flop $inst]
-      } elseif {[through_cell $inst]} {
+      } elseif {[through_cell $inst] || [scan_out_gate $inst]} {
         foreach output [output_iterms $inst] {
           lappend nets [$output getNet]
         }

@@ -125,6 +125,13 @@ switch $fault {
     set port [must [$block findBTerm "scan_out\[0\]"] "port scan_out\[0\]"]
     $port connect [odb::dbNet_create $block fault_open]
   }
+  scan_gate {
+    # The gate of scan_out[8] takes scan enable in place of test mode.
+    set gate   [must [$block findInst scan_out_gate_8] scan_out_gate_8]
+    set enable [must [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y] "scan_en port buffer"]
+    [$gate findITerm B] disconnect
+    [$gate findITerm B] connect [$enable getNet]
+  }
   hop_order {
     set first  [must [$block findInst u_hop1] u_hop1]
     set second [must [$block findInst u_hop2] u_hop2]

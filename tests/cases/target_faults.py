@@ -31,7 +31,9 @@ def move(name, dx_um, dy_um):
 def more_slvt():
     logic = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
              and inst.getMaster().getType() not in {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL"}]
-    cells = [inst for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_L")]
+    # Cells held by dont_touch (the trunk) refuse a new master, so they are left.
+    cells = [inst for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_L")
+             and not inst.isDoNotTouch()]
     wanted = round(0.30 * len(logic))
     swapped = 0
     for inst in cells:
