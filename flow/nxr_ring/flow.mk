@@ -150,7 +150,7 @@ top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib
 
 TOP_SIGNOFF_JOBS ?= 8
-top-signoff: $(TOP_BUILD)/final.gds top-views
+top-signoff: $(TOP_BUILD)/final.gds top-views signoff/nxr_ring.bumps.toml
 	signoff run signoff/nxr_ring.toml -j $(TOP_SIGNOFF_JOBS)
 
 # The sign-off configuration includes the bump sources, so the generated
