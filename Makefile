@@ -98,7 +98,7 @@ check-bist:
 
 check-four-state:
 	NXR_HOP_NETLIST="$(HOP_BUILD)/final.v" \
-	NXR_RING_NETLIST="$(TOP_BUILD)/final.v $(HOP_BUILD)/final.v" \
+	NXR_RING_NETLIST="$(TOP_FINAL).v $(HOP_BUILD)/final.v" \
 	FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state_final scripts/four_state.sh
 
 check-targets:

@@ -24,6 +24,7 @@ TOP_SOURCES_place     = flow/scripts/top_place.tcl flow/scripts/top_scan_chains.
 TOP_SOURCES_cts       = flow/scripts/top_cts.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_groute    = flow/scripts/top_groute.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_final     = flow/scripts/top_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_eco       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_gds       = $(TOP_BUILD)/klayout.lyt
 TOP_SOURCES_picture   = flow/scripts/gds_picture.py
 TOP_SOURCES_views_SS  = flow/scripts/top_views.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc constraints/nxr_ring.shift.sdc
@@ -95,6 +96,15 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/final.sha
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
+# The ECO stage repairs the routed top on its extraction and reroutes the
+# nets that it changes. Its database, DEF, SPEF and netlist in eco/ are the
+# top's hand-off: TOP_FINAL names them for the stages and checks after it.
+TOP_FINAL ?= $(TOP_BUILD)/eco/final
+$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
+	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+
+$(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v: $(TOP_BUILD)/eco/final.odb
+
 # ----------------------------------------------------------------------------
 # Stream out
 # ----------------------------------------------------------------------------
@@ -106,16 +116,18 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 TOP_GDS  = $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
            $(HOP_BUILD)/final.gds
 
+# The technology file's LEF paths count from the streamed DEF's folder, or
+# the GDS loses its vias with only a warning.
 $(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(dir $(TOP_FINAL))
 
 # The stamp reads the technology file, so that is made first.
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/klayout.lyt
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(HOP_BUILD)/final.gds $(TOP_BUILD)/stamps/gds.sha
+$(TOP_BUILD)/final.gds: $(TOP_FINAL).def $(HOP_BUILD)/final.gds $(TOP_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
 	  -rd design_name=nxr_ring \
-	  -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_def=$(TOP_FINAL).def \
 	  -rd in_files="$(TOP_GDS)" \
 	  -rd seal_file="" \
 	  -rd layer_map="" \
@@ -131,20 +143,21 @@ $(TOP_BUILD)/layout.png: $(TOP_BUILD)/final.gds $(TOP_BUILD)/stamps/picture.sha
 # Hand-off views of the top, one corner a session
 # ----------------------------------------------------------------------------
 TOP_VIEWS_DIR = $(TOP_BUILD)/views
-$(TOP_VIEWS_DIR)/nxr_ring_slow.lib: $(TOP_BUILD)/final.odb $(HOP_VIEWS)/nxr_hop_slow.lib $(TOP_BUILD)/stamps/views_SS.sha
-	TOP_CORNER=SS $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_SS.log 2>&1
+$(TOP_VIEWS_DIR)/nxr_ring_slow.lib: $(TOP_FINAL).odb $(HOP_VIEWS)/nxr_hop_slow.lib $(TOP_BUILD)/stamps/views_SS.sha
+	NXR_FINAL=$(TOP_FINAL) TOP_CORNER=SS $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_SS.log 2>&1
 
-$(TOP_VIEWS_DIR)/nxr_ring_typical.lib: $(TOP_BUILD)/final.odb $(HOP_VIEWS)/nxr_hop_typical.lib $(TOP_BUILD)/stamps/views_TT.sha
-	TOP_CORNER=TT $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_TT.log 2>&1
+$(TOP_VIEWS_DIR)/nxr_ring_typical.lib: $(TOP_FINAL).odb $(HOP_VIEWS)/nxr_hop_typical.lib $(TOP_BUILD)/stamps/views_TT.sha
+	NXR_FINAL=$(TOP_FINAL) TOP_CORNER=TT $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_TT.log 2>&1
 
-$(TOP_VIEWS_DIR)/nxr_ring_fast.lib: $(TOP_BUILD)/final.odb $(HOP_VIEWS)/nxr_hop_fast.lib $(TOP_BUILD)/stamps/views_FF.sha
-	TOP_CORNER=FF $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_FF.log 2>&1
+$(TOP_VIEWS_DIR)/nxr_ring_fast.lib: $(TOP_FINAL).odb $(HOP_VIEWS)/nxr_hop_fast.lib $(TOP_BUILD)/stamps/views_FF.sha
+	NXR_FINAL=$(TOP_FINAL) TOP_CORNER=FF $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_FF.log 2>&1
 
-.PHONY: top-place top-cts top-groute top-route top-gds top-handoff top-picture top-signoff
+.PHONY: top-place top-cts top-groute top-route top-eco top-gds top-handoff top-picture top-signoff
 top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
 top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
+top-eco:     $(TOP_FINAL).odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib

@@ -1,107 +1,151 @@
 # ----------------------------------------------------------------------------
-# top_eco.tcl   Hold repair and reroute on the routed top
+# top_eco.tcl   Repair and reroute on the routed top
 # ----------------------------------------------------------------------------
-# Reads the route stage's final.odb and final.spef, repairs hold at both
-# corners with the existing cells locked, and reroutes every net of a new
-# cell together with the nets that the route stage's marker report names.
-# The make files do not run this stage yet: its first run (run record "third
-# top route") inserted 870 hold buffers, then read SS hold at -60.5 ps on
-# global-route estimates of every net (against +16.0 ps extracted before it),
-# and was stopped after 24 minutes in the first iteration of detailed route.
-# Nothing here has reached a routed database, and the estimate after the
-# repair is not yet understood.
-# usage: [ECO_IN=odb] [ECO_OUT=dir] NXR_BUILD=build/nxr_ring openroad -exit flow/scripts/top_eco.tcl
+# Reads the route stage's final.odb with its extraction at both corners and
+# repairs what global-route estimates could not see: slew, setup and hold.
+# The cells that exist are locked while the new ones are legalized, and only
+# the nets whose pins changed are rerouted, with the nets that the route
+# stage's marker report names. The result is the top's hand-off database,
+# written to eco/ beside the route stage's own.
 set level   nxr_ring
 set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 
-set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "$build/final.odb"}]
-set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
-file mkdir $eco_out
-read_db $eco_in
+set eco $build/eco
+file mkdir $eco
+read_db $build/final.odb
 prepare_design
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set ::clock_tree_built 1
-read_sdc_checked $root/constraints/nxr_ring.func.sdc
-
-# Nets named in the route stage's marker report, supplies left out
-set nets {}
-set text [read [open $build/route_drc.rpt]]
-foreach {- srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-  foreach src [regexp -all -inline {\S+} $srcs] {
-    if {[regexp {^net:(.*)$} $src -> name] && $name ni {VDD VSS} && $name ni $nets} {
-      lappend nets $name
-    }
-  }
-}
-puts "eco: [llength $nets] nets with markers: $nets"
-set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Hold repair on extracted parasitics
-# ----------------------------------------------------------------------------
-# The route stage's extraction, read for each corner. Cells that exist now are
-# locked while the new buffers are legalised, so that only those move.
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }
+set ::clock_tree_built 1
+read_sdc_checked $root/constraints/nxr_ring.func.sdc
 set_wire_rc -clock -layer M6
-remove_fillers
+set block [ord::get_db_block]
+report_timing $eco/eco_before_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Nets to reroute
+# ----------------------------------------------------------------------------
+# Nets named in the route stage's marker report, supplies left out
+set marked {}
+set report [open $build/route_drc.rpt]
+set text [read $report]
+close $report
+foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} {
+      lappend marked $name
+    }
+  }
+}
+puts "eco: [llength $marked] nets with router markers: $marked"
+
+# The pins of every signal net before the repair, so that a net whose pins
+# change (a new buffer, a removed one, a moved load) is found afterwards.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# As in the earlier stages, the trunk keeps its buffers, scan enable and test
+# mode are free for repair_design and their own paths cut for timing repair.
+# Setup comes before hold, so that hold repair does not undo setup margin.
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-}
-global_route -start_incremental
-foreach inst [$block getInsts] {
   if {[string match trunk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
 set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin  4 -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 read_sdc_checked $root/constraints/nxr_ring.func.sdc
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# Every net of a new cell is rerouted as well
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $nets} {
-        lappend nets [$net getName]
-      }
+check_placement -verbose
+
+# Wires of every changed or new net are destroyed, so that the router makes
+# them again; unchanged nets keep their routing.
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $marked} {
+    lappend reroute $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-puts "eco: [llength $nets] nets to reroute"
-foreach name $nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco: net $name not found" }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_timing $eco_out/eco_groute_timing.rpt
-detailed_route -output_drc $eco_out/route_drc.rpt -droute_end_iter 12 -verbose 1
+puts "eco: [llength $reroute] nets to reroute"
+global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc           $eco/route_drc.rpt \
+  -output_maze          $eco/route_maze.log \
+  -droute_end_iter      16 \
+  -verbose              1
+set markers [regexp -all -line {^violation type} [read [open $eco/route_drc.rpt]]]
+puts "eco: $markers markers after detailed route"
+
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
 global_connect
-write_db $eco_out/final.odb
+check_supplies
+check_macros
+report_stage $eco/route.rpt
+set report [open $eco/route.rpt a]
+puts $report [format "%-22s %d" route_markers $markers]
+puts $report [format "%-22s %d" eco_rerouted_nets [llength $reroute]]
+close $report
+
+write_db  $eco/final.odb
+write_def $eco/final.def
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_out/final.spef
+write_spef $eco/final.spef
 foreach corner $corners {
-  read_spef -corner $corner $eco_out/final.spef
+  read_spef -corner $corner $eco/final.spef
 }
-report_timing $eco_out/eco_timing.rpt
+check_constraints
+report_timing $eco/route_timing.rpt
+report_clock_tree $eco/route_clock.rpt
+write_verilog $eco/final.v

@@ -9,7 +9,10 @@ set corners [list $::env(TOP_CORNER)]
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 
-read_db $build/final.odb
+# The hand-off database: the ECO stage's, unless NXR_FINAL names another
+# (without its extension).
+set final [expr {[info exists ::env(NXR_FINAL)] ? $::env(NXR_FINAL) : "$build/eco/final"}]
+read_db $final.odb
 prepare_design
 
 set role  [dict get {SS slow TT typical FF fast} [lindex $corners 0]]
@@ -19,7 +22,7 @@ file mkdir $views
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-read_spef $build/final.spef
+read_spef $final.spef
 
 # ----------------------------------------------------------------------------
 # Constraints of the views
@@ -44,6 +47,6 @@ if {$role eq "slow"} {
   foreach mode {func shift} {
     file copy -force $root/constraints/nxr_ring.$mode.sdc $views/nxr_ring.$mode.sdc
   }
-  file copy -force $build/final.spef $views/nxr_ring.spef
-  file copy -force $build/final.v    $views/nxr_ring.v
+  file copy -force $final.spef $views/nxr_ring.spef
+  file copy -force $final.v    $views/nxr_ring.v
 }
