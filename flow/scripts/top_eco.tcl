@@ -71,7 +71,9 @@ foreach net [$block getNets] {
 # Setup comes before hold, so that hold repair does not undo setup margin.
 remove_fillers
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -89,19 +91,50 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold  -hold_margin  4 -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 read_sdc_checked $root/constraints/nxr_ring.func.sdc
+
+# A cell that repair_design sized up may now overlap its locked neighbours,
+# so the resized cells are freed too: new and resized cells move, the rest
+# stay where they are.
+set resized 0
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $placed [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized cells changed master"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Wires of every changed or new net are destroyed, so that the router makes
-# them again; unchanged nets keep their routing.
+# Nets of the cells that moved
+set moved_nets {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  if {[lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set moved_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+puts "eco: $moved cells moved"
+
+# Wires of every changed or new net, and of the nets of moved cells, are
+# destroyed, so that the router makes them again; other nets keep their
+# routing.
 set reroute {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $marked} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $marked
+      || [dict exists $moved_nets $name]} {
     lappend reroute $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
