@@ -83,6 +83,100 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Leaf clock buffers far from their registers
+# ----------------------------------------------------------------------------
+# The tree stage moves a leaf buffer to its registers only when every load is
+# a register or gate. A leaf that also drives one of the builder's dummy
+# loads (clkload*) was left in place: in the fourth top route such a leaf
+# stood 70 um north of its eleven control-pipeline registers in the south
+# band, whose clock pins then had 200 ps of slew at TT against 60. Here the
+# leaf and its dummy loads move to the middle of the registers.
+proc leaf_far {net units} {
+  set driver ""
+  set sinks  {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    } else {
+      return {}
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $sinks]} {
+    return {}
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set far   [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$far <= 30.0 * $units} {
+    return {}
+  }
+  return [list $driver $dummies [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}] [llength $sinks] $far]
+}
+set units [$block getDbUnitsPerMicron]
+set freed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set far [leaf_far $net $units]
+  if {![llength $far]} continue
+  lassign $far driver dummies x y count distance
+  puts [format "eco: leaf %s and %d dummy loads moved to (%.1f, %.1f), %d registers up to %.1f um away" \
+    [$driver getName] [llength $dummies] [expr {$x / double($units)}] [expr {$y / double($units)}] $count [expr {$distance / $units}]]
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend freed $inst
+  }
+}
+puts "eco: [llength $freed] clock cells moved to their registers"
+
+# ----------------------------------------------------------------------------
+# Trunk halves
+# ----------------------------------------------------------------------------
+# Routed, the two halves of the trunk need not be equal: in the fourth top
+# route hops 0 to 3 had their clock 17 ps before hops 4 to 7 at SS, over the
+# 15 ps that the trunk's leaves may differ. The earlier half's buffer then
+# takes the LVT flavour of the same cell, which has the same footprint and
+# pins, so no wire changes.
+proc half_mean {hops} {
+  set total 0.0
+  foreach hop $hops {
+    set total [expr {$total + [get_property [get_pins u_hop$hop/ring_clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $hops]}]
+}
+set west [half_mean {0 1 2 3}]
+set east [half_mean {4 5 6 7}]
+puts [format "eco: trunk halves at SS, hops 0 to 3 %.1f ps, hops 4 to 7 %.1f ps" $west $east]
+if {abs($west - $east) > 8.0} {
+  set early [$block findInst [expr {$west < $east ? "trunk_half_0" : "trunk_half_1"}]]
+  set slower [[ord::get_db] findMaster [string map {_SL _L} [[$early getMaster] getName]]]
+  if {$slower eq "NULL" || [[$early getMaster] getName] eq [$slower getName]} {
+    error "no LVT flavour for [$early getName] ([[$early getMaster] getName])"
+  }
+  $early setDoNotTouch 0
+  $early swapMaster $slower
+  $early setDoNotTouch 1
+  set west [half_mean {0 1 2 3}]
+  set east [half_mean {4 5 6 7}]
+  puts [format "eco: %s now %s; hops 0 to 3 %.1f ps, hops 4 to 7 %.1f ps" \
+    [$early getName] [$slower getName] $west $east]
+}
+
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
@@ -103,6 +197,9 @@ foreach inst $locked {
   }
 }
 puts "eco: $resized cells changed master"
+foreach inst $freed {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
