@@ -20,6 +20,7 @@ top_route_first      nxr_ring  route       n/a       n/a     n/a        0       
 top_route_second     nxr_ring  route       +27.7     0       +8.0 (FF)  0         130    143,794 (die)
 hop_rebuild          nxr_hop   sign-off    0         0       +1.7 (FF)  0         0      13,007 (die)
 top_route_third      nxr_ring  sign-off    0         0       -12.6 (FF) 0         9      143,794 (die)
+top_route_fourth     nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)  0         5      143,794 (die)
 ===================  ========  ==========  ========  ======  =========  ========  =====  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -36,3 +37,9 @@ The hop was rebuilt from a clean checkout on a new machine and signed off
 again (run record "hop rebuild"); the top was built on it and routed to 9
 markers, streamed and signed off whole with its misses listed (run record
 "third top route").
+
+The fourth top route took the third's causes out (scan enable repaired, a
+wider trunk of odd width, rails on M1 and M2, bumps over the whole outline,
+scan outputs gated) and ended with no judged DRC marker and IR within the
+limit, but with setup at SS missed on the cluster inputs by the extra hold
+padding of global route (run record "fourth top route").

@@ -4,38 +4,38 @@ Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chi
 
 ![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/layout.png)
 
-The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "third top route". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop rebuild").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "fourth top route". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop rebuild").
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. It is routed, streamed with the hops' layout and has its views, and `signoff run signoff/nxr_ring.toml` has run whole in both modes with the power virus: it fails on scan enable slew (one unbuffered net of 6,183 flop pins), nine router markers, 85 DRC markers (most from the trunk's double-width rule on M6 and M7), untapped wells, FF hold on the cluster inputs (-12.6 ps), clock slew at TT and IR drop (1.96%), each listed in `signoff/pending` (run record "third top route"). The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. Its fourth route (run record "fourth top route") is routed, streamed with the hops' layout and has its views, and `signoff run signoff/nxr_ring.toml` has run whole on it in both modes with the power virus: DRC has no judged marker, IR is within the limit with the bumps over the whole outline, and scan enable has its buffer tree, but setup at SS misses by 30.6 ps on the cluster inject inputs (the hold padding of global route), hold at FF by 4.5 ps on 5 control-pipeline paths, and clock slew at TT, slew on the turnarounds' scan nets and five router markers remain; each is listed in `signoff/pending`. The sign-off well check counts the hops' n-wells without the hops' taps; that row is pending as a tool fault and `scripts/check_wells.py` stands in. An ECO stage (`make top-eco`) now repairs the routed top on its extraction and writes the hand-off that the GDS, views and sign-off read; its first result has not yet been signed off. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Hop cells | nearest 23,500 | 24,007 at LANES = 7 | first_synthesis |
-| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_rebuild; top_route_third |
+| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_rebuild; top_route_fourth |
 | Hop sign-off | SIGNOFF PASS | PASS, 29 checks | hop_rebuild |
 | Hop setup, hold slack | 0 or more | +33.4 ps (SS), +1.7 ps (FF) | hop_rebuild |
 | Hop static IR drop at virus power | 0.6% | 0.42% | hop_rebuild |
 | Hop utilization | 46% | 48.9% (missed) | hop_rebuild |
 | Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 283.1 ps, 61.6 ps (missed) | hop_rebuild |
-| SLVT share | at most 25% of cells | 10.55% in the hop, 1.80% in the top | top_route_third (`make checks`) |
-| Top sign-off | SIGNOFF PASS | FAIL: routing, ir, drc, lvs, slack, clocks, electrical (listed in `signoff/pending`) | top_route_third |
-| Top setup, hold slack (sign-off) | 0 or more | +78.2 ps (SS), -12.6 ps (FF, 1,347 endpoints, missed) | top_route_third |
-| Flat timing, both netlists and parasitics | 0 or more | setup +67.5 ps (SS), hold -16.6 ps (FF, missed) | top_route_third (`make checks`) |
-| Ring insertion from the corner pin | at most 600 ps | 712.5 ps with 5% OCV (missed), latest in the control pipeline | top_route_third (`make checks`) |
-| Skew across partitions and turnarounds | at most 100 ps | 207.7 ps with OCV (missed); trunk leaves 9.3 ps (limit 15) | top_route_third (`make checks`) |
-| Top static IR drop at virus power | 1.6% | 1.96% (missed) | top_route_third |
-| Clock-buffer IR, both levels summed | at most 1.6% | 2.09% at a hop 7 clock buffer (missed) | top_route_third (`make checks`) |
-| Top outline | about 4:1, channels at most 12 um | 3.64:1, south band 10.26 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze, top_route_third |
-| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_route_third (`make checks`) |
-| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_route_third (`make checks`) |
-| Four-state after reset | no unknown control output | 30 passed, 1 failed: the top's scan outputs on the final netlist (missed) | top_route_third (`make checks`) |
+| SLVT share | at most 25% of cells | 10.55% in the hop, 1.45% in the top | top_route_fourth (`make checks`) |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, routing, clocks, electrical (listed in `signoff/pending`); lvs wells pending as a tool fault | top_route_fourth |
+| Top setup, hold slack (sign-off) | 0 or more | -30.6 ps (SS, 1,394 endpoints, missed), -4.5 ps (FF, 5 endpoints, missed) | top_route_fourth |
+| Flat timing, both netlists and parasitics | 0 or more | setup -65.4 ps (SS, missed), hold -4.5 ps (FF, missed) | top_route_fourth (`make checks`) |
+| Ring insertion from the corner pin | at most 600 ps | 744.8 ps with 5% OCV (missed), latest in the control pipeline | top_route_fourth (`make checks`) |
+| Skew across partitions and turnarounds | at most 100 ps | 185.9 ps with OCV (missed); trunk leaves 18.6 ps (limit 15, missed) | top_route_fourth (`make checks`) |
+| Top static IR drop at virus power | 1.6% | within the limit on both rails (15 x 4 bumps, 450 feed points a rail) | top_route_fourth (`signoff run --only ir`) |
+| Clock-buffer IR, both levels summed | at most 1.6% | 1.757% at a hop 6 clock buffer (missed); top clock cells 1.00% | top_route_fourth (`make checks`) |
+| Top outline | about 4:1, channels at most 12 um | 3.64:1, channels 10.80 um, bands 10.26 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze, top_route_fourth |
+| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_route_fourth (`make checks`) |
+| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_route_fourth (`make checks`) |
+| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_route_fourth (`make checks`) |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
-| Top route | no overflow, no marker | global route 0 overflow; 9 markers after 13 iterations | top_route_third |
+| Top route | no overflow, no marker | global route 0 overflow; 7 router markers after 16 iterations, 5 judged by sign-off | top_route_fourth |
 
-The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels and on the synthesized netlists of both (31 passed, 0 failed, top with the hop inside), and CI runs it on the netlists that it synthesizes; on the final netlists the top's scan outputs, driven by the last flop of each chain, stay unknown after reset. The top's ECO stage (`flow/scripts/top_eco.tcl`, hold repair and reroute of the marked nets) is not yet in the make files: its first run was stopped in detailed route.
+The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
 ## Project checks
 
