@@ -182,12 +182,30 @@ Wire length                     437,048 um
 Power at SS, virus              276.6 mW
 ==============================  =======================  ===============
 
-6. What follows
-===============
+6. ECO stage
+============
 
 An ECO stage on the routed database (``flow/scripts/top_eco.tcl``,
-``make top-eco``) now writes the top's hand-off to ``build/nxr_ring/eco/``:
-it moves the leaf buffers that drive dummy loads to their registers, gives
-the earlier trunk half the LVT flavour of its buffer, repairs slew, setup and
-hold on the route stage's extraction, and reroutes the nets that change. The
-GDS, views, sign-off configuration and project checks read its outputs.
+``make top-eco``, twelve threads) was written from these misses. It reads
+``final.odb`` with the route stage's extraction at SS and FF and writes to
+``build/nxr_ring/eco/``. Its first run placed the cells that repair sized up
+over their locked neighbours (DPL-0033), and the stage was changed to free
+them; the second was stopped by hand to add the leaf move and the trunk-half
+swap. The third moved 10 leaf buffers (``eco.log``)::
+
+    eco: leaf clkbuf_3_3__f_trunk_tap_7_clk_regs and 1 dummy loads moved to (639.9, 9.0), 11 registers up to 132.0 um away
+    eco: 19 clock cells moved to their registers
+    eco: trunk halves at SS, hops 0 to 3 400.6 ps, hops 4 to 7 415.1 ps
+    eco: trunk_half_0 now BUFx16f_ASAP7_75t_L; hops 0 to 3 414.1 ps, hops 4 to 7 415.1 ps
+
+``repair_design`` buffered 130 nets for slew (157 buffers, 66 cells
+resized); setup repair swapped the Vt of 2,493 cells and took the worst setup slack
+from -30.8 to +2.3 ps (on the route stage's extraction, new nets estimated); hold repair added 7 buffers. With 2,559 cells of a
+new master and 52 moved, 427 nets were rerouted. Detailed route stopped
+after 50 minutes, in its third iteration (5,620 and then 773 markers), with
+DRT-1231: the SI pin of ``u_control_pipe.hop_slot_start[6]``, beside cells
+that the repair moved or resized, had no access point. No ECO database was written, so the
+GDS, views, sign-off and project checks still read the route stage's
+outputs; ``TOP_FINAL`` in the make files and ``-D stage=eco/final`` in the
+sign-off command select the ECO's once it ends. Destroying the wires of the
+nets beside every moved or resized cell as well is the next change to try.

@@ -10,7 +10,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 case_file="${1:-}"
 hop_netlist="${NXR_HOP_NETLIST:-$root/build/nxr_hop/final.v}"
-ring_netlist="${NXR_RING_NETLIST:-$root/build/nxr_ring/eco/final.v}"
+ring_netlist="${NXR_RING_NETLIST:-$root/build/nxr_ring/final.v}"
 build="${BIST_NETLIST_BUILD:-$root/build/checks/bist}"
 compile_seconds="${BIST_NETLIST_COMPILE_TIMEOUT:-900}"
 run_seconds="${BIST_NETLIST_RUN_TIMEOUT:-300}"

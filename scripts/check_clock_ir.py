@@ -59,7 +59,7 @@ def default(variable, path):
 parser = argparse.ArgumentParser(prog="check_clock_ir.py")
 parser.add_argument("--hop-db", default=default("NXR_HOP_DB", "build/nxr_hop/final.odb"))
 parser.add_argument("--hop-ir", default=default("NXR_HOP_IR", "build/signoff/nxr_hop/ir"))
-parser.add_argument("--ring-db", default=default("NXR_RING_DB", "build/nxr_ring/eco/final.odb"))
+parser.add_argument("--ring-db", default=default("NXR_RING_DB", "build/nxr_ring/final.odb"))
 parser.add_argument("--ring-ir", default=default("NXR_RING_IR", "build/signoff/nxr_ring/ir"))
 parser.add_argument("--supply-volts", type=float, default=SUPPLY_VOLTS)
 arguments = parser.parse_args()

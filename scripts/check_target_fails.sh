@@ -11,7 +11,7 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 build="${TARGET_FAILS_BUILD:-$root/build/checks/target_cases}"
 hop_db="${NXR_HOP_DB:-$root/build/nxr_hop/final.odb}"
 hop_ir="${NXR_HOP_IR:-$root/build/signoff/nxr_hop/ir}"
-ring_db="${NXR_RING_DB:-$root/build/nxr_ring/eco/final.odb}"
+ring_db="${NXR_RING_DB:-$root/build/nxr_ring/final.odb}"
 [ -n "${NXR_RING_DB:-}" ] || [ -f "$ring_db" ] || ring_db="$root/build/nxr_ring/place.odb"
 
 openroad_python() {

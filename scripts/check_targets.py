@@ -73,7 +73,7 @@ hop_path = arguments.hop_db or os.path.join(root, "build/nxr_hop/final.odb")
 if arguments.ring_db:
     ring_path = channel_path = arguments.ring_db
 else:
-    ring_path = os.path.join(root, "build/nxr_ring/eco/final.odb")
+    ring_path = os.path.join(root, "build/nxr_ring/final.odb")
     channel_path = ring_path
     if not os.path.isfile(ring_path):
         channel_path = os.path.join(root, "build/nxr_ring/place.odb")

@@ -9,7 +9,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 levels="${*:-nxr_hop nxr_ring}"
 hop_netlist="${NXR_HOP_NETLIST:-$root/build/nxr_hop/final.v}"
-ring_netlist="${NXR_RING_NETLIST:-$root/build/nxr_ring/eco/final.v}"
+ring_netlist="${NXR_RING_NETLIST:-$root/build/nxr_ring/final.v}"
 build="${SCAN_SHIFT_BUILD:-$root/build/checks/scan}"
 compile_seconds="${SCAN_SHIFT_COMPILE_TIMEOUT:-900}"
 run_seconds="${SCAN_SHIFT_RUN_TIMEOUT:-300}"

@@ -7,7 +7,7 @@ patience = 4
 
 # The stage's database can be judged before routing with -D stage=cts.
 [vars]
-stage = "eco/final"
+stage = "final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

@@ -97,9 +97,13 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/final.sha
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
 # The ECO stage repairs the routed top on its extraction and reroutes the
-# nets that it changes. Its database, DEF, SPEF and netlist in eco/ are the
-# top's hand-off: TOP_FINAL names them for the stages and checks after it.
-TOP_FINAL ?= $(TOP_BUILD)/eco/final
+# nets that it changes, into eco/. Its first run stopped in detailed route on
+# a pin without an access point (DRT-1231, run record "fourth top route"), so
+# the hand-off is still the route stage's: TOP_FINAL names the database, DEF,
+# SPEF and netlist that the stages after it read, and
+# TOP_FINAL=$(TOP_BUILD)/eco/final (with signoff's -D stage=eco/final) takes
+# the ECO's instead.
+TOP_FINAL ?= $(TOP_BUILD)/final
 $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
@@ -157,7 +161,7 @@ top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
 top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
-top-eco:     $(TOP_FINAL).odb
+top-eco:     $(TOP_BUILD)/eco/final.odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib

@@ -5,8 +5,14 @@
 # repairs what global-route estimates could not see: slew, setup and hold.
 # The cells that exist are locked while the new ones are legalized, and only
 # the nets whose pins changed are rerouted, with the nets that the route
-# stage's marker report names. The result is the top's hand-off database,
-# written to eco/ beside the route stage's own.
+# stage's marker report names. The result is written to eco/ beside the
+# route stage's own.
+# Its run in the run record "fourth top route" moved 10 leaf clock buffers,
+# swapped trunk_half_0 to LVT, buffered 130 nets for slew, swapped 2,493
+# cells' Vt for setup, added 7 hold buffers and stopped after 50 minutes in
+# the third iteration of detailed route with DRT-1231: the SI pin of
+# u_control_pipe.hop_slot_start[6] had no access point. Nets beside the cells
+# that moved need their wires destroyed as well before it can end.
 set level   nxr_ring
 set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl

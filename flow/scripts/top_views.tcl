@@ -9,9 +9,9 @@ set corners [list $::env(TOP_CORNER)]
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 
-# The hand-off database: the ECO stage's, unless NXR_FINAL names another
-# (without its extension).
-set final [expr {[info exists ::env(NXR_FINAL)] ? $::env(NXR_FINAL) : "$build/eco/final"}]
+# The hand-off database: the route stage's, unless NXR_FINAL names another
+# (without its extension), such as the ECO stage's eco/final.
+set final [expr {[info exists ::env(NXR_FINAL)] ? $::env(NXR_FINAL) : "$build/final"}]
 read_db $final.odb
 prepare_design
 

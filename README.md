@@ -8,7 +8,7 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. Its fourth route (run record "fourth top route") is routed, streamed with the hops' layout and has its views, and `signoff run signoff/nxr_ring.toml` has run whole on it in both modes with the power virus: DRC has no judged marker, IR is within the limit with the bumps over the whole outline, and scan enable has its buffer tree, but setup at SS misses by 30.6 ps on the cluster inject inputs (the hold padding of global route), hold at FF by 4.5 ps on 5 control-pipeline paths, and clock slew at TT, slew on the turnarounds' scan nets and five router markers remain; each is listed in `signoff/pending`. The sign-off well check counts the hops' n-wells without the hops' taps; that row is pending as a tool fault and `scripts/check_wells.py` stands in. An ECO stage (`make top-eco`) now repairs the routed top on its extraction and writes the hand-off that the GDS, views and sign-off read; its first result has not yet been signed off. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. Its fourth route (run record "fourth top route") is routed, streamed with the hops' layout and has its views, and `signoff run signoff/nxr_ring.toml` has run whole on it in both modes with the power virus: DRC has no judged marker, IR is within the limit with the bumps over the whole outline, and scan enable has its buffer tree, but setup at SS misses by 30.6 ps on the cluster inject inputs (the hold padding of global route), hold at FF by 4.5 ps on 5 control-pipeline paths, and clock slew at TT, slew on the turnarounds' scan nets and five router markers remain; each is listed in `signoff/pending`. The sign-off well check counts the hops' n-wells without the hops' taps; that row is pending as a tool fault and `scripts/check_wells.py` stands in. An ECO stage (`make top-eco`, `flow/scripts/top_eco.tcl`) repairs the routed top on its extraction and reroutes what it changes into `build/nxr_ring/eco/`; its first run stopped in detailed route on a pin without an access point (DRT-1231), so the hand-off views and the sign-off still read the route stage's database. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
