@@ -91,10 +91,10 @@ checks:
 	exit $$status
 
 check-scan:
-	scripts/scan_shift.sh
+	NXR_RING_NETLIST=$(TOP_FINAL).v scripts/scan_shift.sh
 
 check-bist:
-	scripts/bist_netlist.sh
+	NXR_RING_NETLIST=$(TOP_FINAL).v scripts/bist_netlist.sh
 
 check-four-state:
 	NXR_HOP_NETLIST="$(HOP_BUILD)/final.v" \
@@ -102,10 +102,10 @@ check-four-state:
 	FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state_final scripts/four_state.sh
 
 check-targets:
-	openroad -python -exit -no_init -threads 2 scripts/check_targets.py
+	NXR_RING_DB=$(TOP_FINAL).odb openroad -python -exit -no_init -threads 2 scripts/check_targets.py
 
 check-clock-ir:
-	openroad -python -exit -no_init -threads 2 scripts/check_clock_ir.py
+	NXR_RING_DB=$(TOP_FINAL).odb openroad -python -exit -no_init -threads 2 scripts/check_clock_ir.py
 
 # The sign-off command's well check counts the hops' n-wells at the top but
 # not the hops' taps, so this check reads the top's GDS flat in its place.
@@ -113,14 +113,17 @@ check-wells:
 	$(PYTHON_EXE) scripts/check_wells.py $(TOP_BUILD)/final.gds
 
 $(FLAT_RUNS): flat-%:
-	FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) FLAT_THREADS=1 \
+	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+	  FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) FLAT_THREADS=1 \
 	  FLAT_WORK=$(CHECKS_BUILD)/flat_$* $(STA) scripts/flat_timing.tcl
 
 check-insertion:
-	FLAT_THREADS=1 FLAT_WORK=$(CHECKS_BUILD)/insertion $(STA) scripts/clock_insertion.tcl
+	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+	  FLAT_THREADS=1 FLAT_WORK=$(CHECKS_BUILD)/insertion $(STA) scripts/clock_insertion.tcl
 
 check-skew:
-	FLAT_THREADS=1 FLAT_WORK=$(CHECKS_BUILD)/skew $(STA) scripts/clock_skew.tcl
+	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+	  FLAT_THREADS=1 FLAT_WORK=$(CHECKS_BUILD)/skew $(STA) scripts/clock_skew.tcl
 
 # ----------------------------------------------------------------------------
 # Project checks on their bad inputs

@@ -25,7 +25,7 @@ TOP_SOURCES_cts       = flow/scripts/top_cts.tcl $(TOP_SETUP) constraints/nxr_ri
 TOP_SOURCES_groute    = flow/scripts/top_groute.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_final     = flow/scripts/top_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_eco       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_gds       = $(TOP_BUILD)/klayout.lyt
+TOP_SOURCES_gds       = $(TOP_LYT)
 TOP_SOURCES_picture   = flow/scripts/gds_picture.py
 TOP_SOURCES_views_SS  = flow/scripts/top_views.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc constraints/nxr_ring.shift.sdc
 TOP_SOURCES_views_TT  = flow/scripts/top_views.tcl $(TOP_SETUP)
@@ -96,16 +96,33 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/final.sha
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
-# The ECO stage repairs the routed top on its extraction and reroutes the
-# nets that it changes, into eco/. Its first run stopped in detailed route on
-# a pin without an access point (DRT-1231, run record "fourth top route"), so
-# the hand-off is still the route stage's: TOP_FINAL names the database, DEF,
-# SPEF and netlist that the stages after it read, and
+# The ECO stage repairs the routed top on its extraction (top_eco.tcl, into
+# eco/repaired.odb) and reroutes the nets that it changes (top_eco_route.tcl).
+# Detailed route can stop on a pin without an access point (DRT-1231, run
+# record "fourth top route"); the route is then tried again with the wires of
+# the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
+# names the database, DEF, SPEF and netlist that the stages after it read:
 # TOP_FINAL=$(TOP_BUILD)/eco/final (with signoff's -D stage=eco/final) takes
-# the ECO's instead.
-TOP_FINAL ?= $(TOP_BUILD)/final
-$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
+# the ECO's instead of the route stage's.
+TOP_FINAL ?= $(TOP_BUILD)/eco/final
+TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
+TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+
+$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/eco_route.sha
+	@free=""; \
+	for attempt in 1 2 3; do \
+	  log=$(TOP_BUILD)/eco_route_$$attempt.log; \
+	  echo "ECO route attempt $$attempt, freed instances: $${free:-none}"; \
+	  if NXR_ECO_FREE="$$free" NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_route.tcl > $$log 2>&1; then \
+	    exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then echo "ECO route failed, see $$log" >&2; exit 1; fi; \
+	  free="$$free $$pins"; \
+	done; \
+	echo "ECO route failed three times on pins without access point: $$free" >&2; exit 1
 
 $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v: $(TOP_BUILD)/eco/final.odb
 
@@ -121,13 +138,14 @@ TOP_GDS  = $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour
            $(HOP_BUILD)/final.gds
 
 # The technology file's LEF paths count from the streamed DEF's folder, or
-# the GDS loses its vias with only a warning.
-$(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+# the GDS loses its vias with only a warning, so it is written into that
+# folder.
+$(TOP_LYT): $(TOP_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(dir $(TOP_FINAL))
 
 # The stamp reads the technology file, so that is made first.
-$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/klayout.lyt
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_LYT)
 $(TOP_BUILD)/final.gds: $(TOP_FINAL).def $(HOP_BUILD)/final.gds $(TOP_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
 	  -rd design_name=nxr_ring \
@@ -135,7 +153,7 @@ $(TOP_BUILD)/final.gds: $(TOP_FINAL).def $(HOP_BUILD)/final.gds $(TOP_BUILD)/sta
 	  -rd in_files="$(TOP_GDS)" \
 	  -rd seal_file="" \
 	  -rd layer_map="" \
-	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd tech_file=$(TOP_LYT) \
 	  -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1
 

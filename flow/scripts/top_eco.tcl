@@ -1,18 +1,21 @@
 # ----------------------------------------------------------------------------
-# top_eco.tcl   Repair and reroute on the routed top
+# top_eco.tcl   Repair on the routed top
 # ----------------------------------------------------------------------------
 # Reads the route stage's final.odb with its extraction at both corners and
 # repairs what global-route estimates could not see: slew, setup and hold.
-# The cells that exist are locked while the new ones are legalized, and only
-# the nets whose pins changed are rerouted, with the nets that the route
-# stage's marker report names. The result is written to eco/ beside the
-# route stage's own.
-# Its run in the run record "fourth top route" moved 10 leaf clock buffers,
-# swapped trunk_half_0 to LVT, buffered 130 nets for slew, swapped 2,493
-# cells' Vt for setup, added 7 hold buffers and stopped after 50 minutes in
-# the third iteration of detailed route with DRT-1231: the SI pin of
-# u_control_pipe.hop_slot_start[6] had no access point. Nets beside the cells
-# that moved need their wires destroyed as well before it can end.
+# The cells that exist are locked while the new ones are legalized. The wires
+# of the nets whose pins changed, of the nets that the route stage's marker
+# report names, and of the nets of the cells beside every new, moved or
+# resized cell are destroyed; global routing gives them new guides. The
+# result, eco/repaired.odb, is routed by top_eco_route.tcl.
+# Its run in the run record "fourth top route" (then one session with the
+# detailed route) moved 10 leaf clock buffers, swapped trunk_half_0 to LVT,
+# buffered 130 nets for slew, swapped 2,493 cells' Vt for setup, added 7 hold
+# buffers, freed every cell whose master changed (52 moved) and rerouted only
+# the 427 nets whose pins changed or moved. Detailed route began with 5,620
+# markers, where new cells met the wires of their neighbours, and stopped in
+# its third iteration with DRT-1231: the SI pin of
+# u_control_pipe.hop_slot_start[6] had no access point.
 set level   nxr_ring
 set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
@@ -195,14 +198,20 @@ read_sdc_checked $root/constraints/nxr_ring.func.sdc
 # A cell that repair_design sized up may now overlap its locked neighbours,
 # so the resized cells are freed too: new and resized cells move, the rest
 # stay where they are.
-set resized 0
+# A Vt swap keeps the footprint and the pins, so such a cell stays locked.
+set db [ord::get_db]
+set swapped 0
+set resized {}
 foreach inst $locked {
-  if {[[$inst getMaster] getName] ne [lindex [dict get $placed [$inst getName]] 0]} {
+  set old_master [lindex [dict get $placed [$inst getName]] 0]
+  if {[[$inst getMaster] getName] eq $old_master} continue
+  incr swapped
+  if {[[$inst getMaster] getWidth] != [[$db findMaster $old_master] getWidth]} {
     $inst setPlacementStatus PLACED
-    incr resized
+    lappend resized $inst
   }
 }
-puts "eco: $resized cells changed master"
+puts "eco: $swapped cells changed master, [llength $resized] of them to another width"
 foreach inst $freed {
   $inst setPlacementStatus PLACED
 }
@@ -212,32 +221,83 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of the cells that moved
-set moved_nets {}
+# Cells that are new, moved or of another width
+set touched {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name]} continue
-  if {[lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  if {![dict exists $placed $name]} {
+    lappend touched $inst
+  } elseif {[lrange [dict get $placed $name] 1 2] ne [$inst getLocation]} {
+    lappend touched $inst
     incr moved
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set moved_nets [[$iterm getNet] getName] 1
+  } elseif {$inst in $resized} {
+    lappend touched $inst
+  }
+}
+puts "eco: [llength $touched] cells new, moved or resized, $moved of them moved"
+
+# The cells beside them: within 0.5 um across and one row up or down. Their
+# pins meet the new cells' pins and the wires that the route stage left over
+# the new cells' sites; rerouting them with the new cells lets the router
+# find access to every pin afresh.
+proc row_index {block} {
+  set index {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    dict lappend index [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $index
+}
+proc neighbours {index insts units} {
+  set reach_x [expr {round(0.5 * $units)}]
+  set found {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $index $y]} continue
+      foreach entry [dict get $index $y] {
+        lassign $entry left right other
+        if {$right > $x0 && $left < $x1} {
+          dict set found [$other getName] $other
+        }
       }
     }
   }
+  return [dict values $found]
 }
-puts "eco: $moved cells moved"
+set beside_nets {}
+foreach inst [neighbours [row_index $block] $touched $units] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    # The trunk and the tree's root nets keep their non-default routing.
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    dict set beside_nets [$net getName] 1
+  }
+}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set beside_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 
-# Wires of every changed or new net, and of the nets of moved cells, are
-# destroyed, so that the router makes them again; other nets keep their
-# routing.
+# Wires of every changed or new net, of the marked nets and of the nets of
+# and beside the touched cells are destroyed, so that the router makes them
+# again; other nets keep their routing.
 set reroute {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $marked
-      || [dict exists $moved_nets $name]} {
+      || [dict exists $beside_nets $name]} {
     lappend reroute $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -248,40 +308,23 @@ foreach net [$block getNets] {
 puts "eco: [llength $reroute] nets to reroute"
 global_route -end_incremental -congestion_report_file $eco/congestion.rpt
 
-# ----------------------------------------------------------------------------
-# Detailed route and fill
-# ----------------------------------------------------------------------------
-detailed_route \
-  -output_drc           $eco/route_drc.rpt \
-  -output_maze          $eco/route_maze.log \
-  -droute_end_iter      16 \
-  -verbose              1
-set markers [regexp -all -line {^violation type} [read [open $eco/route_drc.rpt]]]
-puts "eco: $markers markers after detailed route"
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-check_supplies
-check_macros
-report_stage $eco/route.rpt
-set report [open $eco/route.rpt a]
-puts $report [format "%-22s %d" route_markers $markers]
+# The route session reads the guides from the database: every net to be
+# rerouted that joins two pins or more must have them.
+set unguided {}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets to reroute have no guides: [lrange $unguided 0 9]"
+}
+set report [open $eco/repair.rpt w]
+puts $report [format "%-22s %d" eco_master_changes $swapped]
+puts $report [format "%-22s %d" eco_touched_cells [llength $touched]]
+puts $report [format "%-22s %d" eco_moved_cells $moved]
 puts $report [format "%-22s %d" eco_rerouted_nets [llength $reroute]]
 close $report
-
-write_db  $eco/final.odb
-write_def $eco/final.def
-
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $eco/final.spef
-}
-check_constraints
-report_timing $eco/route_timing.rpt
-report_clock_tree $eco/route_clock.rpt
-write_verilog $eco/final.v
+report_timing $eco/eco_repaired_timing.rpt
+write_db $eco/repaired.odb
