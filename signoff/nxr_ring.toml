@@ -5,9 +5,10 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The stage's database can be judged before routing with -D stage=cts.
+# The ECO stage's database is judged; another stage's with -D stage=final
+# (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "final"
+stage = "eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"
