@@ -4,36 +4,36 @@ Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chi
 
 ![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/layout.png)
 
-The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "fourth top route". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop rebuild").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "ECO stage". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop rebuild").
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. Its fourth route (run record "fourth top route") is routed, streamed with the hops' layout and has its views, and `signoff run signoff/nxr_ring.toml` has run whole on it in both modes with the power virus: DRC has no judged marker, IR is within the limit with the bumps over the whole outline, and scan enable has its buffer tree, but setup at SS misses by 30.6 ps on the cluster inject inputs (the hold padding of global route), hold at FF by 4.5 ps on 5 control-pipeline paths, and clock slew at TT, slew on the turnarounds' scan nets and five router markers remain; each is listed in `signoff/pending`. The sign-off well check counts the hops' n-wells without the hops' taps; that row is pending as a tool fault and `scripts/check_wells.py` stands in. An ECO stage (`make top-eco`, `flow/scripts/top_eco.tcl`) repairs the routed top on its extraction and reroutes what it changes into `build/nxr_ring/eco/`; its first run stopped in detailed route on a pin without an access point (DRT-1231), so the hand-off views and the sign-off still read the route stage's database. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. Its fourth route (run record "fourth top route") was repaired and rerouted by the ECO stage (run record "ECO stage": `make top-eco`, `flow/scripts/top_eco.tcl` and `flow/scripts/top_eco_route.tcl`, into `build/nxr_ring/eco/`), whose database is now the hand-off: GDS, views, sign-off and the project checks read it. `signoff run signoff/nxr_ring.toml` has run whole on it in both modes with the power virus and ends in SIGNOFF OPEN: everything that fails is listed in `signoff/pending`. DRC has no judged marker and IR is within the limit; setup at SS misses by 5.7 ps at 110 cluster inject inputs (it was -30.6 ps at 1,394 before the ECO), hold at FF by 8.3 ps at 3 control-pipeline paths, and clock slew at TT at 3 pins, slew on the turnarounds' scan nets (103 pins at SS) and one router marker remain. The sign-off well check counts the hops' n-wells without the hops' taps; that row is pending as a tool fault and `scripts/check_wells.py` stands in. The project checks still miss the ring insertion delay, the skew, the trunk leaves' match, the clock-buffer IR summed over both levels, flat setup and hold, and the hop's utilization and tree targets. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Hop cells | nearest 23,500 | 24,007 at LANES = 7 | first_synthesis |
-| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_rebuild; top_route_fourth |
+| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_rebuild; top_eco |
 | Hop sign-off | SIGNOFF PASS | PASS, 29 checks | hop_rebuild |
 | Hop setup, hold slack | 0 or more | +33.4 ps (SS), +1.7 ps (FF) | hop_rebuild |
 | Hop static IR drop at virus power | 0.6% | 0.42% | hop_rebuild |
 | Hop utilization | 46% | 48.9% (missed) | hop_rebuild |
 | Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 283.1 ps, 61.6 ps (missed) | hop_rebuild |
-| SLVT share | at most 25% of cells | 10.55% in the hop, 1.45% in the top | top_route_fourth (`make checks`) |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, routing, clocks, electrical (listed in `signoff/pending`); lvs wells pending as a tool fault | top_route_fourth |
-| Top setup, hold slack (sign-off) | 0 or more | -30.6 ps (SS, 1,394 endpoints, missed), -4.5 ps (FF, 5 endpoints, missed) | top_route_fourth |
-| Flat timing, both netlists and parasitics | 0 or more | setup -65.4 ps (SS, missed), hold -4.5 ps (FF, missed) | top_route_fourth (`make checks`) |
-| Ring insertion from the corner pin | at most 600 ps | 744.8 ps with 5% OCV (missed), latest in the control pipeline | top_route_fourth (`make checks`) |
-| Skew across partitions and turnarounds | at most 100 ps | 185.9 ps with OCV (missed); trunk leaves 18.6 ps (limit 15, missed) | top_route_fourth (`make checks`) |
-| Top static IR drop at virus power | 1.6% | within the limit on both rails (15 x 4 bumps, 450 feed points a rail) | top_route_fourth (`signoff run --only ir`) |
-| Clock-buffer IR, both levels summed | at most 1.6% | 1.757% at a hop 6 clock buffer (missed); top clock cells 1.00% | top_route_fourth (`make checks`) |
+| SLVT share | at most 25% of cells | 10.55% in the hop, 8.82% in the top | top_eco (`make checks`) |
+| Top sign-off | SIGNOFF PASS | OPEN: slack, routing, clocks, electrical listed in `signoff/pending`; lvs wells pending as a tool fault | top_eco |
+| Top setup, hold slack (sign-off) | 0 or more | -5.7 ps (SS, 110 endpoints, missed), -8.3 ps (FF, 3 endpoints, missed) | top_eco |
+| Flat timing, both netlists and parasitics | 0 or more | setup -22.1 ps (SS, missed), hold -8.3 ps (FF, missed) | top_eco (`make checks`) |
+| Ring insertion from the corner pin | at most 600 ps | 755.6 ps with 5% OCV (missed), latest in the sequencer | top_eco (`make checks`) |
+| Skew across partitions and turnarounds | at most 100 ps | 191.2 ps with OCV (missed); trunk leaves 21.8 ps (limit 15, missed) | top_eco (`make checks`) |
+| Top static IR drop at virus power | 1.6% | 1.39% (8.77 mV; 15 x 4 bumps, 450 feed points a rail) | top_eco |
+| Clock-buffer IR, both levels summed | at most 1.6% | 1.759% at a hop 6 clock buffer (missed); top clock cells 0.98% | top_eco (`make checks`) |
 | Top outline | about 4:1, channels at most 12 um | 3.64:1, channels 10.80 um, bands 10.26 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze, top_route_fourth |
-| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_route_fourth (`make checks`) |
-| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_route_fourth (`make checks`) |
-| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_route_fourth (`make checks`) |
+| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_eco (`make checks`) |
+| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_eco (`make checks`) |
+| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_eco (`make checks`) |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
-| Top route | no overflow, no marker | global route 0 overflow; 7 router markers after 16 iterations, 5 judged by sign-off | top_route_fourth |
+| Top route | no overflow, no marker | global route 0 overflow; 1 router marker after the ECO stage's reroute, judged by sign-off | top_eco |
 
 The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
