@@ -209,3 +209,7 @@ GDS, views, sign-off and project checks still read the route stage's
 outputs; ``TOP_FINAL`` in the make files and ``-D stage=eco/final`` in the
 sign-off command select the ECO's once it ends. Destroying the wires of the
 nets beside every moved or resized cell as well is the next change to try.
+
+The stage was then split into a repair session and a route session that is
+tried again on such a pin; its run on this database, which is now the
+hand-off, is the run record "ECO stage".

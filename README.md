@@ -8,7 +8,19 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild"). The top level is not signed off. Its fourth route (run record "fourth top route") was repaired and rerouted by the ECO stage (run record "ECO stage": `make top-eco`, `flow/scripts/top_eco.tcl` and `flow/scripts/top_eco_route.tcl`, into `build/nxr_ring/eco/`), whose database is now the hand-off: GDS, views, sign-off and the project checks read it. `signoff run signoff/nxr_ring.toml` has run whole on it in both modes with the power virus and ends in SIGNOFF OPEN: everything that fails is listed in `signoff/pending`. DRC has no judged marker and IR is within the limit; setup at SS misses by 5.7 ps at 110 cluster inject inputs (it was -30.6 ps at 1,394 before the ECO), hold at FF by 8.3 ps at 3 control-pipeline paths, and clock slew at TT at 3 pins, slew on the turnarounds' scan nets (103 pins at SS) and one router marker remain. The sign-off well check counts the hops' n-wells without the hops' taps; that row is pending as a tool fault and `scripts/check_wells.py` stands in. The project checks still miss the ring insertion delay, the skew, the trunk leaves' match, the clock-buffer IR summed over both levels, flat setup and hold, and the hop's utilization and tree targets. The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild").
+
+The top level is not signed off yet:
+
+- Its fourth route (run record "fourth top route") was repaired and rerouted by the ECO stage (run record "ECO stage"). The stage is `make top-eco`, with `flow/scripts/top_eco.tcl` and `flow/scripts/top_eco_route.tcl`, and writes into `build/nxr_ring/eco/`. Its database is the hand-off: the GDS, the views, the sign-off and the project checks read it.
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ends in SIGNOFF OPEN: everything that fails is listed in `signoff/pending`.
+- DRC has no judged marker, and IR is within the limit.
+- Setup at SS misses by 5.7 ps at 110 cluster inject inputs; it was -30.6 ps at 1,394 before the ECO. Hold at FF misses by 8.3 ps at 3 control-pipeline paths.
+- Clock slew at TT misses at 3 pins, slew on the turnarounds' scan nets at 103 pins at SS, and one router marker remains.
+- The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
+- The project checks still miss the ring insertion delay, the skew, the trunk leaves' match, the clock-buffer IR summed over both levels, flat setup and hold, and the hop's utilization and tree targets.
+
+The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
