@@ -5,10 +5,10 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The ECO stage's database is judged; another stage's with -D stage=final
-# (route stage) or -D stage=cts (before routing).
+# The Vt stage's database is judged; another stage's with -D stage=eco/final
+# (ECO stage), -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "eco/final"
+stage = "eco_vt/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

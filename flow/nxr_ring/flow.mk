@@ -102,9 +102,9 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # record "fourth top route"); the route is then tried again with the wires of
 # the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
 # names the database, DEF, SPEF and netlist that the stages after it read:
-# TOP_FINAL=$(TOP_BUILD)/eco/final (with signoff's -D stage=eco/final) takes
-# the ECO's instead of the route stage's.
-TOP_FINAL ?= $(TOP_BUILD)/eco/final
+# by default the Vt stage's below; TOP_FINAL=$(TOP_BUILD)/eco/final or
+# $(TOP_BUILD)/final (with signoff's -D stage=...) takes an earlier stage's.
+TOP_FINAL ?= $(TOP_BUILD)/eco_vt/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
@@ -125,6 +125,18 @@ $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/ec
 	echo "ECO route failed three times on pins without access point: $$free" >&2; exit 1
 
 $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v: $(TOP_BUILD)/eco/final.odb
+
+# Setup repair by Vt swaps alone on the ECO stage's routed database: no cell
+# moves and no wire changes, so its extraction is kept. top_eco_vt.tcl finds
+# the swaps, top_eco_vt_apply.tcl makes them in a session without router or
+# resizer. Its outputs in eco_vt/ are the hand-off.
+TOP_SOURCES_eco_vt = flow/scripts/top_eco_vt.tcl flow/scripts/top_eco_vt_apply.tcl $(TOP_SETUP) \
+                     constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/eco_vt/final.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/eco_vt.sha
+	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_vt.tcl > $(TOP_BUILD)/eco_vt.log 2>&1
+	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_vt_apply.tcl > $(TOP_BUILD)/eco_vt_apply.log 2>&1
+
+$(TOP_BUILD)/eco_vt/final.def $(TOP_BUILD)/eco_vt/final.spef $(TOP_BUILD)/eco_vt/final.v: $(TOP_BUILD)/eco_vt/final.odb
 
 # ----------------------------------------------------------------------------
 # Stream out
@@ -179,7 +191,7 @@ top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
 top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
-top-eco:     $(TOP_BUILD)/eco/final.odb
+top-eco:     $(TOP_BUILD)/eco_vt/final.odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib
