@@ -23,8 +23,8 @@ nxr_ring,exceptions,28
 nxr_ring,hold_slack_ns,-0.008271
 nxr_ring,max_delays_ns,15.9375
 nxr_ring,period_ns,0.9375
-nxr_ring,power_mw,278.175
-nxr_ring,setup_slack_ns,-0.005653
+nxr_ring,power_mw,278.243
+nxr_ring,setup_slack_ns,0.000191
 nxr_ring,synth_cells,14193
 nxr_ring,timed_endpoints,55447
 nxr_ring,wire_length_um,437784

@@ -12,10 +12,10 @@ The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGN
 
 The top level is not signed off yet:
 
-- Its fourth route (run record "fourth top route") was repaired and rerouted by the ECO stage (run record "ECO stage"). The stage is `make top-eco`, with `flow/scripts/top_eco.tcl` and `flow/scripts/top_eco_route.tcl`, and writes into `build/nxr_ring/eco/`. Its database is the hand-off: the GDS, the views, the sign-off and the project checks read it.
-- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ends in SIGNOFF OPEN: everything that fails is listed in `signoff/pending`.
+- Its fourth route (run record "fourth top route") was repaired and rerouted by the ECO stage, and its setup was then repaired by Vt swaps alone (run record "ECO stage"). Both are `make top-eco`: `flow/scripts/top_eco.tcl` and `top_eco_route.tcl` write `build/nxr_ring/eco/`, and `top_eco_vt.tcl` and `top_eco_vt_apply.tcl` write `build/nxr_ring/eco_vt/`. The last is the hand-off: the GDS, the views, the sign-off and the project checks read it.
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus. It failed only on the pending row for setup at SS, under which nothing failed any more; the row was removed, and everything else that fails is listed in `signoff/pending`.
 - DRC has no judged marker, and IR is within the limit.
-- Setup at SS misses by 5.7 ps at 110 cluster inject inputs; it was -30.6 ps at 1,394 before the ECO. Hold at FF misses by 8.3 ps at 3 control-pipeline paths.
+- Setup at SS passes (+0.2 ps); it was -30.6 ps at 1,394 endpoints before the ECO. Hold at FF misses by 8.3 ps at 3 control-pipeline paths.
 - Clock slew at TT misses at 3 pins, slew on the turnarounds' scan nets at 103 pins at SS, and one router marker remains.
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
 - The project checks still miss the ring insertion delay, the skew, the trunk leaves' match, the clock-buffer IR summed over both levels, flat setup and hold, and the hop's utilization and tree targets.
@@ -31,10 +31,10 @@ The RTL is frozen (run record "RTL freeze"). The figures come from the runs name
 | Hop static IR drop at virus power | 0.6% | 0.42% | hop_rebuild |
 | Hop utilization | 46% | 48.9% (missed) | hop_rebuild |
 | Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 283.1 ps, 61.6 ps (missed) | hop_rebuild |
-| SLVT share | at most 25% of cells | 10.55% in the hop, 8.82% in the top | top_eco (`make checks`) |
-| Top sign-off | SIGNOFF PASS | OPEN: slack, routing, clocks, electrical listed in `signoff/pending`; lvs wells pending as a tool fault | top_eco |
-| Top setup, hold slack (sign-off) | 0 or more | -5.7 ps (SS, 110 endpoints, missed), -8.3 ps (FF, 3 endpoints, missed) | top_eco |
-| Flat timing, both netlists and parasitics | 0 or more | setup -22.1 ps (SS, missed), hold -8.3 ps (FF, missed) | top_eco (`make checks`) |
+| SLVT share | at most 25% of cells | 10.55% in the hop, 10.18% in the top | top_eco (`make checks`) |
+| Top sign-off | SIGNOFF PASS | FAIL only on a pending row that no longer failed (setup at SS, removed); open: slack (hold), routing, clocks, electrical listed in `signoff/pending`; lvs wells pending as a tool fault | top_eco |
+| Top setup, hold slack (sign-off) | 0 or more | +0.2 ps (SS), -8.3 ps (FF, 3 endpoints, missed) | top_eco |
+| Flat timing, both netlists and parasitics | 0 or more | setup -17.7 ps (SS, missed), hold -8.3 ps (FF, missed) | top_eco (`make checks`) |
 | Ring insertion from the corner pin | at most 600 ps | 755.6 ps with 5% OCV (missed), latest in the sequencer | top_eco (`make checks`) |
 | Skew across partitions and turnarounds | at most 100 ps | 191.2 ps with OCV (missed); trunk leaves 21.8 ps (limit 15, missed) | top_eco (`make checks`) |
 | Top static IR drop at virus power | 1.6% | 1.39% (8.77 mV; 15 x 4 bumps, 450 feed points a rail) | top_eco |
