@@ -5,10 +5,11 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The Vt stage's database is judged; another stage's with -D stage=eco/final
-# (ECO stage), -D stage=final (route stage) or -D stage=cts (before routing).
+# The second ECO round's database is judged; another stage's with
+# -D stage=eco_vt/final (Vt stage), -D stage=eco/final (ECO stage),
+# -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "eco_vt/final"
+stage = "round2/eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

@@ -102,20 +102,23 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # record "fourth top route"); the route is then tried again with the wires of
 # the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
 # names the database, DEF, SPEF and netlist that the stages after it read:
-# by default the Vt stage's below; TOP_FINAL=$(TOP_BUILD)/eco/final or
-# $(TOP_BUILD)/final (with signoff's -D stage=...) takes an earlier stage's.
-TOP_FINAL ?= $(TOP_BUILD)/eco_vt/final
+# by default the second ECO round's below; TOP_FINAL=$(TOP_BUILD)/eco_vt/final,
+# $(TOP_BUILD)/eco/final or $(TOP_BUILD)/final (with signoff's -D stage=...)
+# takes an earlier stage's.
+TOP_FINAL ?= $(TOP_BUILD)/round2/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
-$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/eco_route.sha
-	@free=""; \
+# $(call eco_route,ROOT,LOG): route ROOT/eco/repaired.odb into ROOT/eco/final.*
+# with top_eco_route.tcl, whose build folder is ROOT, logs LOG_1.log on.
+eco_route = free=""; \
 	for attempt in 1 2 3; do \
-	  log=$(TOP_BUILD)/eco_route_$$attempt.log; \
+	  log=$(2)_$$attempt.log; \
 	  echo "ECO route attempt $$attempt, freed instances: $${free:-none}"; \
-	  if NXR_ECO_FREE="$$free" NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_route.tcl > $$log 2>&1; then \
+	  if NXR_BUILD=$(1) NXR_HOP_VIEWS=$(HOP_VIEWS) NXR_ECO_FREE="$$free" NXR_THREADS=$(TOP_ROUTE_THREADS) \
+	     openroad -exit flow/scripts/top_eco_route.tcl > $$log 2>&1; then \
 	    exit 0; \
 	  fi; \
 	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $$log); \
@@ -124,12 +127,16 @@ $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/ec
 	done; \
 	echo "ECO route failed three times on pins without access point: $$free" >&2; exit 1
 
-$(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v: $(TOP_BUILD)/eco/final.odb
+$(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/eco_route.sha
+	@$(call eco_route,$(TOP_BUILD),$(TOP_BUILD)/eco_route)
+
+$(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v $(TOP_BUILD)/eco/route_drc.rpt: \
+  $(TOP_BUILD)/eco/final.odb
 
 # Setup repair by Vt swaps alone on the ECO stage's routed database: no cell
 # moves and no wire changes, so its extraction is kept. top_eco_vt.tcl finds
 # the swaps, top_eco_vt_apply.tcl makes them in a session without router or
-# resizer. Its outputs in eco_vt/ are the hand-off.
+# resizer. Its outputs are in eco_vt/.
 TOP_SOURCES_eco_vt = flow/scripts/top_eco_vt.tcl flow/scripts/top_eco_vt_apply.tcl $(TOP_SETUP) \
                      constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco_vt/final.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/eco_vt.sha
@@ -137,6 +144,22 @@ $(TOP_BUILD)/eco_vt/final.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/ec
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_vt_apply.tcl > $(TOP_BUILD)/eco_vt_apply.log 2>&1
 
 $(TOP_BUILD)/eco_vt/final.def $(TOP_BUILD)/eco_vt/final.spef $(TOP_BUILD)/eco_vt/final.v: $(TOP_BUILD)/eco_vt/final.odb
+
+# Second ECO round on the Vt stage's database (top_eco_round2.tcl): a split
+# leaf, the hold cells that the first round used as repeaters, and hold. It
+# writes round2/eco/repaired.odb, which top_eco_route.tcl routes with round2/
+# as its build folder. Its outputs in round2/eco/ are the hand-off.
+TOP_SOURCES_round2 = flow/scripts/top_eco_round2.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_round2_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/round2/eco/repaired.odb: $(TOP_BUILD)/eco_vt/final.odb $(TOP_BUILD)/eco/route_drc.rpt \
+                                      $(TOP_BUILD)/stamps/round2.sha
+	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_round2.tcl > $(TOP_BUILD)/round2.log 2>&1
+
+$(TOP_BUILD)/round2/eco/final.odb: $(TOP_BUILD)/round2/eco/repaired.odb $(TOP_BUILD)/stamps/round2_route.sha
+	@$(call eco_route,$(TOP_BUILD)/round2,$(TOP_BUILD)/round2_route)
+
+$(TOP_BUILD)/round2/eco/final.def $(TOP_BUILD)/round2/eco/final.spef $(TOP_BUILD)/round2/eco/final.v: \
+  $(TOP_BUILD)/round2/eco/final.odb
 
 # ----------------------------------------------------------------------------
 # Stream out
@@ -191,7 +214,7 @@ top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
 top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
-top-eco:     $(TOP_BUILD)/eco_vt/final.odb
+top-eco:     $(TOP_BUILD)/round2/eco/final.odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib
