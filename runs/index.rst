@@ -22,6 +22,7 @@ hop_rebuild          nxr_hop   sign-off    0         0       +1.7 (FF)  0       
 top_route_third      nxr_ring  sign-off    0         0       -12.6 (FF) 0         9      143,794 (die)
 top_route_fourth     nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)  0         5      143,794 (die)
 top_eco              nxr_ring  sign-off    +0.2      0       -8.3 (FF)  0         1      143,794 (die)
+top_eco_round2       nxr_ring  sign-off    +0.25     0       +5.3 (FF)  0         2      143,794 (die)
 ===================  ========  ==========  ========  ======  =========  ========  =====  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -50,5 +51,12 @@ setup, slew buffers, leaf clock buffers moved to their registers) and
 rerouted 2,499 nets; its second route attempt ended with one marker after
 the first stopped on a pin without an access point. A Vt stage behind it
 took setup at SS from -5.7 to +0.2 ps at sign-off without moving a cell or a
-wire. Its database is the hand-off now; hold at FF and the smaller misses
-stay on the pending list (run record "ECO stage").
+wire. Its database was the hand-off until the second ECO round, with hold
+at FF and the smaller misses on the pending list (run record "ECO stage").
+
+The second ECO round split two leaf clock buffers whose registers stood in
+two groups, turned the hold cells that the first round had used as
+repeaters back into buffers and repaired hold. After its reroute, setup,
+hold, clock slew and slew pass at sign-off in every mode and corner; two
+router markers are left on the pending list (run record "second ECO
+round").

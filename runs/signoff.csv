@@ -15,16 +15,16 @@ nxr_hop,synth_cells,24007
 nxr_hop,timed_endpoints,19814
 nxr_hop,wire_length_um,324733
 nxr_ring,bench_hop_bits_per_cycle,448
-nxr_ring,cell_area_um2,4612.22
+nxr_ring,cell_area_um2,4623.45
 nxr_ring,core_area_um2,142842
 nxr_ring,die_area_um2,143794
 nxr_ring,excepted_endpoints,520
 nxr_ring,exceptions,28
-nxr_ring,hold_slack_ns,-0.008271
+nxr_ring,hold_slack_ns,0.005295
 nxr_ring,max_delays_ns,15.9375
 nxr_ring,period_ns,0.9375
-nxr_ring,power_mw,278.243
-nxr_ring,setup_slack_ns,0.000191
+nxr_ring,power_mw,278.252
+nxr_ring,setup_slack_ns,0.000254
 nxr_ring,synth_cells,14193
 nxr_ring,timed_endpoints,55447
-nxr_ring,wire_length_um,437784
+nxr_ring,wire_length_um,437566
