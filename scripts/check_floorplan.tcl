@@ -8,11 +8,11 @@
 # Targets
 # ----------------------------------------------------------------------------
 # Lintel-NXR specification, section 9.1 "Hop core". The core is sized for 46%
-# after a growth of 1.2 from scan, hold padding, the clock tree and repair, so
-# a placed hop must not exceed 46% and must not lie below 46% / 1.2, which is
+# after a growth of 1.32 from scan, hold padding, the clock tree and repair, so
+# a placed hop must not exceed 46% and must not lie below 46% / 1.32, which is
 # the figure that the whole growth allowance would bring to 46%.
 set utilization_target 46.0
-set utilization_growth 1.2
+set utilization_growth 1.32
 
 # Lintel-NXR specification, section 8.1 "Outline and partitions". "About 1:2.5"
 # is taken as within 10% of 0.4 (width over height), "about 4:1" as 3.5 to 4.5.

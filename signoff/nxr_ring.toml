@@ -5,12 +5,11 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The third ECO round's database is judged; another stage's with
-# -D stage=round2/eco/final (second round), -D stage=eco_vt/final (Vt stage),
-# -D stage=eco/final (ECO stage),
+# The ECO stage's database is judged; another stage's with
+# -D stage=round2/eco/final (a second ECO round),
 # -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "round3/eco/final"
+stage = "eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

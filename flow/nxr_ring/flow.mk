@@ -100,13 +100,13 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # eco/repaired.odb) and reroutes the nets that it changes (top_eco_route.tcl).
 # Detailed route can stop on a pin without an access point (DRT-1231, run
 # record "fourth top route"); the route is then tried again with the wires of
-# the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
-# names the database, DEF, SPEF and netlist that the stages after it read:
-# by default the third ECO round's below; TOP_FINAL=$(TOP_BUILD)/round2/eco/final,
-# $(TOP_BUILD)/eco_vt/final,
-# $(TOP_BUILD)/eco/final or $(TOP_BUILD)/final (with signoff's -D stage=...)
-# takes an earlier stage's.
-TOP_FINAL ?= $(TOP_BUILD)/round3/eco/final
+# the nets at each such pin destroyed too, three attempts at most. A second
+# round runs the same two scripts on the first round's routed database, with
+# round2/ as their build folder. TOP_FINAL names the database, DEF, SPEF and
+# netlist that the stages after it read: by default the first round's;
+# TOP_FINAL=$(TOP_BUILD)/round2/eco/final or $(TOP_BUILD)/final (with
+# signoff's -D stage=...) takes another stage's.
+TOP_FINAL ?= $(TOP_BUILD)/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
@@ -134,51 +134,17 @@ $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/ec
 $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v $(TOP_BUILD)/eco/route_drc.rpt: \
   $(TOP_BUILD)/eco/final.odb
 
-# Setup repair by Vt swaps alone on the ECO stage's routed database: no cell
-# moves and no wire changes, so its extraction is kept. top_eco_vt.tcl finds
-# the swaps, top_eco_vt_apply.tcl makes them in a session without router or
-# resizer. Its outputs are in eco_vt/.
-TOP_SOURCES_eco_vt = flow/scripts/top_eco_vt.tcl flow/scripts/top_eco_vt_apply.tcl $(TOP_SETUP) \
-                     constraints/nxr_ring.func.sdc
-$(TOP_BUILD)/eco_vt/final.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/eco_vt.sha
-	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_vt.tcl > $(TOP_BUILD)/eco_vt.log 2>&1
-	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_vt_apply.tcl > $(TOP_BUILD)/eco_vt_apply.log 2>&1
-
-$(TOP_BUILD)/eco_vt/final.def $(TOP_BUILD)/eco_vt/final.spef $(TOP_BUILD)/eco_vt/final.v: $(TOP_BUILD)/eco_vt/final.odb
-
-# Second ECO round on the Vt stage's database (top_eco_round2.tcl): a split
-# leaf, the hold cells that the first round used as repeaters, and hold. It
-# writes round2/eco/repaired.odb, which top_eco_route.tcl routes with round2/
-# as its build folder.
-TOP_SOURCES_round2 = flow/scripts/top_eco_round2.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_round2       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_round2_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-$(TOP_BUILD)/round2/eco/repaired.odb: $(TOP_BUILD)/eco_vt/final.odb $(TOP_BUILD)/eco/route_drc.rpt \
-                                      $(TOP_BUILD)/stamps/round2.sha
-	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_round2.tcl > $(TOP_BUILD)/round2.log 2>&1
+$(TOP_BUILD)/round2/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/round2.sha
+	NXR_BUILD=$(TOP_BUILD)/round2 NXR_ECO_SOURCE=$(TOP_BUILD)/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco.tcl > $(TOP_BUILD)/round2.log 2>&1
 
 $(TOP_BUILD)/round2/eco/final.odb: $(TOP_BUILD)/round2/eco/repaired.odb $(TOP_BUILD)/stamps/round2_route.sha
 	@$(call eco_route,$(TOP_BUILD)/round2,$(TOP_BUILD)/round2_route)
 
 $(TOP_BUILD)/round2/eco/final.def $(TOP_BUILD)/round2/eco/final.spef $(TOP_BUILD)/round2/eco/final.v: \
   $(TOP_BUILD)/round2/eco/final.odb
-
-# Third ECO round on the second's routed database (top_eco_round3.tcl): the
-# nets at the two routing markers that sign-off judged there lose their
-# wires, the trunk's rule gets the LEF's wide-wire spacing and the VSS via
-# landing beside the M3 marker a keep-out for the route, and three trunk pair
-# buffers take the LVT flavour to even the trunk's leaves. top_eco_route.tcl
-# routes them with round3/ as its build folder and takes the keep-out off.
-# Its outputs in round3/eco/ are the hand-off.
-TOP_SOURCES_round3 = flow/scripts/top_eco_round3.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_round3_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-$(TOP_BUILD)/round3/eco/repaired.odb: $(TOP_BUILD)/round2/eco/final.odb $(TOP_BUILD)/stamps/round3.sha
-	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco_round3.tcl > $(TOP_BUILD)/round3.log 2>&1
-
-$(TOP_BUILD)/round3/eco/final.odb: $(TOP_BUILD)/round3/eco/repaired.odb $(TOP_BUILD)/stamps/round3_route.sha
-	@$(call eco_route,$(TOP_BUILD)/round3,$(TOP_BUILD)/round3_route)
-
-$(TOP_BUILD)/round3/eco/final.def $(TOP_BUILD)/round3/eco/final.spef $(TOP_BUILD)/round3/eco/final.v: \
-  $(TOP_BUILD)/round3/eco/final.odb
 
 # ----------------------------------------------------------------------------
 # Stream out
@@ -233,7 +199,7 @@ top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
 top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
-top-eco:     $(TOP_BUILD)/round3/eco/final.odb
+top-eco:     $(TOP_FINAL).odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib

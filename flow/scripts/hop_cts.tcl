@@ -44,14 +44,22 @@ foreach inst [$block getInsts] {
 # net a tree of its own, built ahead of the root's tree so that the root sees
 # the gated trees' insertion delay. Naming the nets with -clk_nets instead
 # balanced the gated banks about 25 ps worse against the ungated registers.
+# Only the register tree is kept as built. The gate tree and the gated trees
+# are rebuilt below.
+#
+# The clock buffers are SLVT, which takes about 25 ps off the latency at SS
+# for some 330 cells.
 set root_net [[$block findBTerm ring_clk] getNet]
 
 clock_tree_synthesis \
-  -root_buf                     BUFx12_ASAP7_75t_L \
-  -buf_list                     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf                      BUFx12_ASAP7_75t_SL \
+  -buf_list                      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size         20 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size          16 \
+  -sink_clustering_max_diameter  20 \
+  -macro_clustering_size         8 \
+  -macro_clustering_max_diameter 20 \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # Every gate must drive its registers through a tree. A gate whose output
@@ -64,6 +72,243 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Balancing buffers
+# ----------------------------------------------------------------------------
+# The builder's delay buffers matched the gated trees that are rebuilt below,
+# so they are taken out.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# ----------------------------------------------------------------------------
+# Gate tree
+# ----------------------------------------------------------------------------
+# The builder reaches the gates through a root, an H-tree level and a cluster
+# buffer, and splits the two gate columns between branches. The gates are
+# regrouped here by place and reached through a root and one group buffer.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set tree_buffers [dict create]
+foreach gate $gates {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne $root_net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    dict set tree_buffers [$driver getName] $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach gate $gates {
+  [$gate findITerm CLK] disconnect
+}
+dict for {name buffer} $tree_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set group_size     8
+set group_diameter [expr {15 * [$block getDbUnitsPerMicron]}]
+set groups         {}
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  set placed 0
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    lassign [lindex $groups $i] members sum_x sum_y
+    set count [llength $members]
+    if {$count >= $group_size} continue
+    if {abs($sum_x / $count - $x) + abs($sum_y / $count - $y) > $group_diameter} continue
+    lset groups $i [list [linsert $members end $gate] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    lappend groups [list [list $gate] [expr {double($x)}] [expr {double($y)}]]
+  }
+}
+
+set root_master  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set group_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set gate_root    [odb::dbInst_create $block $root_master clkbuf_gate_root]
+set trunk        [odb::dbNet_create $block clknet_gate_root]
+$trunk setSigType CLOCK
+[$gate_root findITerm A] connect $root_net
+[$gate_root findITerm Y] connect $trunk
+
+# Gates within 40 um of the pin are fed from the pin through a chain of four
+# buffers, which stands in for the root and its wire. Hung on the root, they
+# would add some 100 um of wire to every other gate's path.
+set pin_y        [[[$block findBTerm ring_clk] getBBox] yMax]
+set band         [expr {40 * [$block getDbUnitsPerMicron]}]
+set chain_length 4
+set index        0
+set root_x 0.0
+set root_y 0.0
+set count  0
+foreach group $groups {
+  lassign $group members sum_x sum_y
+  set x [expr {round($sum_x / [llength $members])}]
+  set y [expr {round($sum_y / [llength $members])}]
+  set buffer [odb::dbInst_create $block $group_master clkbuf_gate_group_$index]
+  set net    [odb::dbNet_create $block clknet_gate_group_$index]
+  $net setSigType CLOCK
+  if {$y - $pin_y < $band} {
+    set feed $root_net
+    for {set stage 0} {$stage < $chain_length} {incr stage} {
+      set chain [odb::dbInst_create $block $group_master clkbuf_gate_chain_${index}_$stage]
+      set link  [odb::dbNet_create $block clknet_gate_chain_${index}_$stage]
+      $link setSigType CLOCK
+      [$chain findITerm A] connect $feed
+      [$chain findITerm Y] connect $link
+      $chain setLocation $x $y
+      $chain setPlacementStatus PLACED
+      set feed $link
+    }
+    [$buffer findITerm A] connect $feed
+  } else {
+    [$buffer findITerm A] connect $trunk
+    set root_x [expr {$root_x + $x}]
+    set root_y [expr {$root_y + $y}]
+    incr count
+  }
+  [$buffer findITerm Y] connect $net
+  foreach gate $members {
+    [$gate findITerm CLK] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: gate group %d of %d gates at %.1f %.1f um" $index [llength $members] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr index
+}
+$gate_root setLocation [expr {round($root_x / $count)}] [expr {round($root_y / $count)}]
+$gate_root setPlacementStatus PLACED
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# The builder hangs the registers of each gate on an H-tree three buffers
+# deep, and it never clusters a gated net. Each gate's tree is rebuilt here as
+# one driver beside the gate and a leaf for every 16 or so of its registers,
+# cut along the long side of their spread.
+set driver_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set leaf_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set sinks_per_leaf 16
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated   [[$gate findITerm GCLK] getNet]
+  set sinks   {}
+  set buffers {}
+  set nets    {}
+  set queue   [list $gated]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set child [$iterm getInst]
+      if {[string match BUF* [[$child getMaster] getName]]} {
+        lappend buffers $child
+        set output [[$child findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+          lappend nets  $output
+        }
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+  }
+
+  foreach sink $sinks { [lindex $sink 2] disconnect }
+  foreach buffer $buffers { odb::dbInst_destroy $buffer }
+  foreach net $nets { odb::dbNet_destroy $net }
+
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks  [lsort -real -index [expr {$height >= $width ? 1 : 0}] $sinks]
+  set count  [expr {max(2, round([llength $sinks] / double($sinks_per_leaf)))}]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * [llength $sinks] / $count}]
+    set last  [expr {($i + 1) * [llength $sinks] / $count - 1}]
+    lappend groups [lrange $sinks $first $last]
+  }
+
+  set name   [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+  set driver [odb::dbInst_create $block $driver_master clkgate_driver_$name]
+  set trunk  [odb::dbNet_create $block clknet_gate_driver_$name]
+  $trunk setSigType CLOCK
+  [$driver findITerm A] connect $gated
+  [$driver findITerm Y] connect $trunk
+  lassign [$gate getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+
+  set index 0
+  foreach group $groups {
+    set leaf [odb::dbInst_create $block $leaf_master clkgate_leaf${index}_$name]
+    set net  [odb::dbNet_create $block clknet_gate_leaf${index}_$name]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $trunk
+    [$leaf findITerm Y] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      lassign $sink x y iterm
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $leaf setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $leaf setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pin buffer
+# ----------------------------------------------------------------------------
+# The port's own driver would carry the wire to both tree roots, some 90 um
+# into the hop. A buffer at the pin takes that wire instead.
+set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_ring_clk_pin]
+set pin_net    [odb::dbNet_create $block clknet_ring_clk_pin]
+$pin_net setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  $iterm disconnect
+  $iterm connect $pin_net
+}
+[$pin_buffer findITerm A] connect $root_net
+[$pin_buffer findITerm Y] connect $pin_net
+set pin_box [[$block findBTerm ring_clk] getBBox]
+$pin_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 1000}]
+$pin_buffer setPlacementStatus PLACED
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

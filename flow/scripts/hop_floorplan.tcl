@@ -16,8 +16,10 @@ set units [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
-# The core takes the SRAMs and the synthesized cells with 20% of growth for
-# scan, repair, the tree and hold padding, at 46% utilization.
+# The core takes the SRAMs and the synthesized cells with 32% of growth for
+# scan, repair, the tree and hold padding, at 46% utilization. The routed hop
+# of the run record "hop rebuild" grew its cells by 28% (3,423 to 4,386 um2)
+# and missed 46% at 48.9% with the 20% allowed then.
 set cell_area  0.0
 set sram_area  0.0
 foreach inst [$block getInsts] {
@@ -29,7 +31,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * 1.2 + $sram_area) / 0.46}]
+set core_area [expr {($cell_area * 1.32 + $sram_area) / 0.46}]
 
 # Width to height 1:2.5. The width snaps to 0.432 um, a whole number of sites
 # and of M3 and M5 tracks, and the height to 2.16 um, whole rows and M4 tracks.

@@ -42,7 +42,10 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold  -hold_margin  8
+# The hold margin covers what the routed layout and flat timing at the top
+# take off the global-route estimate: 8 ps left +1.7 ps routed and -2.5 ps
+# flat on the collar's SRAM inputs (run record "third ECO round").
+repair_timing -hold  -hold_margin  14
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental

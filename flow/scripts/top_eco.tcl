@@ -8,6 +8,8 @@
 # report names, and of the nets of the cells beside every new, moved or
 # resized cell are destroyed; global routing gives them new guides. The
 # result, eco/repaired.odb, is routed by top_eco_route.tcl.
+# The same script makes a second round on the first's routed database
+# (NXR_ECO_SOURCE, with NXR_BUILD set to the round's own folder).
 # Its run in the run record "fourth top route" (then one session with the
 # detailed route) moved 10 leaf clock buffers, swapped trunk_half_0 to LVT,
 # buffered 130 nets for slew, swapped 2,493 cells' Vt for setup, added 7 hold
@@ -15,20 +17,25 @@
 # the 427 nets whose pins changed or moved. Detailed route began with 5,620
 # markers, where new cells met the wires of their neighbours, and stopped in
 # its third iteration with DRT-1231: the SI pin of
-# u_control_pipe.hop_slot_start[6] had no access point.
+# u_control_pipe.hop_slot_start[6] had no access point. The trunk's west and
+# east halves now start at trunk_middle_0 and trunk_middle_1.
 set level   nxr_ring
 set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 
+# NXR_ECO_SOURCE names the routed database, SPEF and marker report that a
+# round repairs: the route stage's final by default, or an earlier round's
+# eco/final, with NXR_BUILD set to the round's own folder.
+set source [expr {[info exists ::env(NXR_ECO_SOURCE)] ? $::env(NXR_ECO_SOURCE) : "$build/final"}]
 set eco $build/eco
 file mkdir $eco
-read_db $build/final.odb
+read_db $source.odb
 prepare_design
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $source.spef
 }
 set ::clock_tree_built 1
 read_sdc_checked $root/constraints/nxr_ring.func.sdc
@@ -41,7 +48,7 @@ report_timing $eco/eco_before_timing.rpt
 # ----------------------------------------------------------------------------
 # Nets named in the route stage's marker report, supplies left out
 set marked {}
-set report [open $build/route_drc.rpt]
+set report [open [file dirname $source]/route_drc.rpt]
 set text [read $report]
 close $report
 foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
@@ -172,7 +179,7 @@ set west [half_mean {0 1 2 3}]
 set east [half_mean {4 5 6 7}]
 puts [format "eco: trunk halves at SS, hops 0 to 3 %.1f ps, hops 4 to 7 %.1f ps" $west $east]
 if {abs($west - $east) > 8.0} {
-  set early [$block findInst [expr {$west < $east ? "trunk_half_0" : "trunk_half_1"}]]
+  set early [$block findInst [expr {$west < $east ? "trunk_middle_0" : "trunk_middle_1"}]]
   set slower [[ord::get_db] findMaster [string map {_SL _L} [[$early getMaster] getName]]]
   if {$slower eq "NULL" || [[$early getMaster] getName] eq [$slower getName]} {
     error "no LVT flavour for [$early getName] ([[$early getMaster] getName])"
@@ -186,11 +193,14 @@ if {abs($west - $east) > 8.0} {
     [$early getName] [$slower getName] $west $east]
 }
 
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+# The hold cells are freed after repair_design: freed before it, they became
+# repeaters on 144 scan nets, whose slew then reached 0.534 ns against 0.32
+# (run record "ECO stage").
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold  -hold_margin  4 -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 read_sdc_checked $root/constraints/nxr_ring.func.sdc

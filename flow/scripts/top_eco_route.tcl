@@ -64,9 +64,9 @@ detailed_route \
 set markers [regexp -all -line {^violation type} [read [open $eco/route_drc.rpt]]]
 puts "eco route: $markers markers after detailed route"
 
-# Routing obstructions are keep-outs that the repair session set for this
-# route alone (top_eco_round3.tcl): the top has none of its own, so every
-# one is taken off again.
+# Routing obstructions are keep-outs that a repair session may set for this
+# route alone (the third ECO round of the fourth top route set one): the top
+# has none of its own, so every one is taken off again.
 set keepouts [llength [$block getObstructions]]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction

@@ -52,11 +52,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+# The hold cells are freed after repair_design, so that it buffers with
+# buffers: the first ECO round's repair_design used 144 HB1xp67 as repeaters
+# on scan nets, where slew then reached 0.534 ns against 0.32 (run record
+# "ECO stage"). Setup takes 20 ps of margin, since the routed extraction took
+# up to 15 ps more than this estimate in the fourth top route.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # Hold of the cluster inject inputs into the hops. Against the SDC's own
 # reference register, the hops' clock pins arrive 12 ps and that register
@@ -73,7 +78,9 @@ set reference [list -clock ring_clk -reference_pin $::clock_arrival::chosen([lin
 puts "groute: cluster inputs repaired against [get_full_name $::clock_arrival::chosen([lindex $reference_keys 0])]"
 set cluster_inputs [get_ports {cluster*_inject_data cluster*_inject_valid}]
 set_input_delay {*}$reference -min -40 $cluster_inputs
-repair_timing -hold  -hold_margin  8
+# The hold margin of 12 ps covers the 8.3 ps by which control-pipeline paths
+# missed hold at FF once routed (run record "ECO stage").
+repair_timing -hold  -hold_margin  12
 set_input_delay {*}$reference -min 0 $cluster_inputs
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 read_sdc_checked $root/constraints/nxr_ring.func.sdc
