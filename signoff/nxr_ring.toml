@@ -5,11 +5,11 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The ECO stage's database is judged; another stage's with
-# -D stage=round2/eco/final (a second ECO round),
+# The clock round's database is judged; another stage's with
+# -D stage=eco/final (ECO stage),
 # -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "eco/final"
+stage = "clock/eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

@@ -100,13 +100,11 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # eco/repaired.odb) and reroutes the nets that it changes (top_eco_route.tcl).
 # Detailed route can stop on a pin without an access point (DRT-1231, run
 # record "fourth top route"); the route is then tried again with the wires of
-# the nets at each such pin destroyed too, three attempts at most. A second
-# round runs the same two scripts on the first round's routed database, with
-# round2/ as their build folder. TOP_FINAL names the database, DEF, SPEF and
-# netlist that the stages after it read: by default the first round's;
-# TOP_FINAL=$(TOP_BUILD)/round2/eco/final or $(TOP_BUILD)/final (with
-# signoff's -D stage=...) takes another stage's.
-TOP_FINAL ?= $(TOP_BUILD)/eco/final
+# the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
+# names the database, DEF, SPEF and netlist that the stages after it read: by
+# default the clock round's below; TOP_FINAL=$(TOP_BUILD)/eco/final or
+# $(TOP_BUILD)/final (with signoff's -D stage=...) takes another stage's.
+TOP_FINAL ?= $(TOP_BUILD)/clock/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
@@ -134,17 +132,21 @@ $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/ec
 $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v $(TOP_BUILD)/eco/route_drc.rpt: \
   $(TOP_BUILD)/eco/final.odb
 
-TOP_SOURCES_round2       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_round2_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-$(TOP_BUILD)/round2/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/round2.sha
-	NXR_BUILD=$(TOP_BUILD)/round2 NXR_ECO_SOURCE=$(TOP_BUILD)/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
-	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco.tcl > $(TOP_BUILD)/round2.log 2>&1
+# The clock round balances the top's ring registers against the hops' on the
+# first round's extraction (top_eco_clock.tcl, into clock/eco/repaired.odb),
+# and top_eco_route.tcl routes it with clock/ as its build folder. Its
+# outputs in clock/eco/ are the hand-off.
+TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_clock_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/clock/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/clock.sha
+	NXR_BUILD=$(TOP_BUILD)/clock NXR_ECO_SOURCE=$(TOP_BUILD)/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco_clock.tcl > $(TOP_BUILD)/clock.log 2>&1
 
-$(TOP_BUILD)/round2/eco/final.odb: $(TOP_BUILD)/round2/eco/repaired.odb $(TOP_BUILD)/stamps/round2_route.sha
-	@$(call eco_route,$(TOP_BUILD)/round2,$(TOP_BUILD)/round2_route)
+$(TOP_BUILD)/clock/eco/final.odb: $(TOP_BUILD)/clock/eco/repaired.odb $(TOP_BUILD)/stamps/clock_route.sha
+	@$(call eco_route,$(TOP_BUILD)/clock,$(TOP_BUILD)/clock_route)
 
-$(TOP_BUILD)/round2/eco/final.def $(TOP_BUILD)/round2/eco/final.spef $(TOP_BUILD)/round2/eco/final.v: \
-  $(TOP_BUILD)/round2/eco/final.odb
+$(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/clock/eco/final.v: \
+  $(TOP_BUILD)/clock/eco/final.odb
 
 # ----------------------------------------------------------------------------
 # Stream out

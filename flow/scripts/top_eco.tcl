@@ -195,12 +195,13 @@ if {abs($west - $east) > 8.0} {
 
 # The hold cells are freed after repair_design: freed before it, they became
 # repeaters on 144 scan nets, whose slew then reached 0.534 ns against 0.32
-# (run record "ECO stage").
+# (run record "ECO stage"). Setup repair may then size the hold cells that
+# global route put on the cluster inputs down to smaller ones.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold  -hold_margin  4 -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 read_sdc_checked $root/constraints/nxr_ring.func.sdc

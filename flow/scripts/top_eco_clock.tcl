@@ -1,0 +1,352 @@
+# ----------------------------------------------------------------------------
+# top_eco_clock.tcl   Clock round: the taps' leaves balanced on extraction
+# ----------------------------------------------------------------------------
+# Reads a routed database with its extraction (NXR_ECO_SOURCE, the first ECO
+# round's eco/final by default) and brings the top's ring registers to the
+# hops' registers on the routed arrivals, which the tree stage could only
+# estimate: on the route stage's extraction of the run record "trunk
+# rebuild", tap 7's leaves came 49 to 95 ps before their target and tap 0's
+# 20 to 77 ps after it, while the taps between kept within 17 ps.
+#
+# The target of a tap is its hop's clock pin plus the hop tree's mean latency
+# at SS, as in the tree stage, both read late at SS. A tap whose median leaf
+# is more than one delay buffer early gets buffers in front of it. Then every
+# leaf more than half a buffer early gets buffers of its own in front of it,
+# and every leaf more than half a buffer late loses buffers of its own chain,
+# the tree stage's balance buffers, where it has any. The buffers are BUFx4,
+# about 25 ps each at SS once routed.
+#
+# The cells that exist stay where they are; the new buffers are legalized
+# beside their leaves. The wires of every net whose pins changed and of the
+# nets of the cells beside the new buffers are destroyed, and global routing
+# gives them new guides, as in top_eco.tcl. The result, eco/repaired.odb under
+# NXR_BUILD, is routed by top_eco_route.tcl.
+set level   nxr_ring
+set corners {SS FF}
+source [file dirname [info script]]/common_setup.tcl
+source [file dirname [info script]]/top_setup.tcl
+
+set source [expr {[info exists ::env(NXR_ECO_SOURCE)] ? $::env(NXR_ECO_SOURCE) : "build/nxr_ring/eco/final"}]
+set eco $build/eco
+file mkdir $eco
+read_db $source.odb
+prepare_design
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach corner $corners {
+  read_spef -corner $corner $source.spef
+}
+set ::clock_tree_built 1
+read_sdc_checked $root/constraints/nxr_ring.func.sdc
+set_wire_rc -clock -layer M3
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+report_timing $eco/eco_before_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Hop latency and the taps' leaves
+# ----------------------------------------------------------------------------
+set clock_report [open $hop_views/nxr_hop_slow_clock.rpt]
+set text [read $clock_report]
+close $clock_report
+if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $text -> hop_early hop_late]} {
+  error "no latency line in $hop_views/nxr_hop_slow_clock.rpt"
+}
+set hop_latency [expr {($hop_early + $hop_late) / 2.0}]
+
+proc tap_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver ""
+    set pins   {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+    if {[llength $pins] && $driver ne ""} {
+      dict lappend leaves $driver {*}$pins
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The pins of every signal and clock net before the round
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chains of delay buffers
+# ----------------------------------------------------------------------------
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added      {}
+
+# Puts count buffers in front of inst, named prefix_0 on.
+proc add_chain {inst count prefix} {
+  global block delay_cell added
+  set input  [$inst findITerm A]
+  set driver [$input getNet]
+  set held   [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  set feed   $driver
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_$index
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set buffer [odb::dbInst_create $block $delay_cell $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    set feed $net
+  }
+  $input disconnect
+  $input connect $feed
+  $driver setDoNotTouch $held
+}
+
+# Takes up to count buffers of the chain in front of inst out, nearest the
+# leaf first, and returns how many it took. A chain buffer is a BUFx4 whose
+# output drives inst alone and whose name starts with the leaf's name.
+proc remove_chain {inst count} {
+  global block
+  set removed 0
+  while {$removed < $count} {
+    set input  [$inst findITerm A]
+    set net    [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2
+        || ![string match "[$inst getName]_balance*" [$driver getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $driver setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input connect $feed
+    $feed setDoNotTouch $held
+    incr removed
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+set step_delay 25.0
+set report_lines {}
+set tap_nets {}
+foreach hop {0 1 2 3 4 5 6 7} {
+  set tap [$block findInst trunk_tap_$hop]
+  if {$tap eq "NULL"} {
+    error "no trunk_tap_$hop"
+  }
+  lappend tap_nets [[$tap findITerm Y] getNet]
+}
+
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
+  set tap    [$block findInst trunk_tap_$hop]
+  set target [expr {[get_property [get_pins u_hop$hop/ring_clk] arrival_max_rise] + $hop_latency}]
+  set leaves [tap_leaves $tap_net]
+  set deviations {}
+  dict for {leaf pins} $leaves {
+    dict set deviations $leaf [expr {[mean_arrival $pins] - $target}]
+  }
+  set sorted [lsort -real [dict values $deviations]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set before_range [format "%.1f to %.1f" [lindex $sorted 0] [lindex $sorted end]]
+
+  # The whole tap, when its median leaf is more than one buffer early
+  set tap_steps 0
+  if {$median < -$step_delay} {
+    set tap_steps [expr {int(round(-$median / $step_delay))}]
+    $tap setDoNotTouch 0
+    add_chain $tap $tap_steps trunk_tap_${hop}_clock_eco
+    $tap setDoNotTouch 1
+  }
+  set shift [expr {$tap_steps * $step_delay}]
+
+  # Each leaf on what is left
+  set leaf_added   0
+  set leaf_removed 0
+  dict for {leaf deviation} $deviations {
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set deviation [expr {$deviation + $shift}]
+    if {$deviation < -$step_delay / 2.0} {
+      set steps [expr {min(6, int(round(-$deviation / $step_delay)))}]
+      if {$steps > 0} {
+        set held [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        add_chain $leaf $steps [$leaf getName]_balance_eco
+        $leaf setDoNotTouch $held
+        incr leaf_added $steps
+      }
+    } elseif {$deviation > $step_delay / 2.0} {
+      incr leaf_removed [remove_chain $leaf [expr {int(round($deviation / $step_delay))}]]
+    }
+  }
+  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d tap buffers, %d leaf buffers added, %d removed" \
+    $hop $target [dict size $leaves] $before_range $median $tap_steps $leaf_added $leaf_removed]
+}
+foreach line $report_lines {
+  puts $line
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new buffers
+# ----------------------------------------------------------------------------
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+foreach inst $added {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Nets to reroute
+# ----------------------------------------------------------------------------
+# Every net whose pins changed, and the nets of the cells beside each new
+# buffer (within 0.5 um across and one row up or down), whose pins meet the
+# new cells' pins and the wires over their sites, as in top_eco.tcl. Global
+# routing's incremental mode was opened before the first change, so that it
+# sees the new nets.
+proc row_index {block} {
+  set index {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    dict lappend index [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $index
+}
+proc neighbours {index insts units} {
+  set reach_x [expr {round(0.5 * $units)}]
+  set found {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $index $y]} continue
+      foreach entry [dict get $index $y] {
+        lassign $entry left right other
+        if {$right > $x0 && $left < $x1} {
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set beside_nets {}
+foreach inst [neighbours [row_index $block] $added $units] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    dict set beside_nets [$net getName] 1
+  }
+}
+
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]
+      || [dict exists $beside_nets $name]} {
+    lappend reroute $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco clock: [llength $added] buffers added, [llength $reroute] nets to reroute"
+global_route -end_incremental -congestion_report_file $eco/congestion.rpt
+
+set unguided {}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "eco clock: [llength $unguided] nets to reroute have no guides: [lrange $unguided 0 9]"
+}
+
+set report [open $eco/repair.rpt w]
+foreach line $report_lines {
+  puts $report $line
+}
+puts $report [format "%-22s %d" eco_clock_buffers [llength $added]]
+puts $report [format "%-22s %d" eco_rerouted_nets [llength $reroute]]
+close $report
+estimate_parasitics -placement
+report_timing $eco/eco_repaired_timing.rpt
+write_db $eco/repaired.odb
