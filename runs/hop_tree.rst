@@ -8,7 +8,9 @@ Run record: hop tree rebuild
 The hop was rebuilt from its floorplan on a new build folder seeded with the
 synthesized netlist of the run record "hop rebuild" (the stage stamps kept
 synthesis, whose inputs had not changed): ``make hop-views hop-gds`` with
-eight threads, 31 minutes, then ``make hop-picture`` and sign-off. Three
+eight threads, 31 minutes, then ``make hop-picture`` and sign-off. Stage
+times: floorplan to placement 3 minutes, clock tree 2, global and detailed
+route 25 (eight threads), the three views 2 in all. Three
 changes went in together, each against a miss of that record:
 
 - **Core size.** ``hop_floorplan.tcl`` sizes the core with a growth of 1.32
@@ -55,10 +57,13 @@ The tree has 337 clock buffers (592 before) and 44 gates.
 3. Sign-off
 ===========
 
-``signoff run signoff/nxr_hop.toml -j 6 --record`` (10 minutes 32
-seconds). The verdict line::
+``signoff run signoff/nxr_hop.toml -j 3 --record`` (19 minutes 15
+seconds, beside the top's ECO route). The verdict line::
 
-    VERDICT_LINE
+    SIGNOFF PASS nxr_hop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record group is not applicable because ``--record`` writes this run's
+figures into ``runs/signoff.csv``.
 
 ============================  ====================  ========================
 Figure (report.json)          Value                 Limit or target
