@@ -195,6 +195,7 @@ foreach hop {0 1 2 3 4 5 6 7} {
 
 remove_fillers
 global_route -start_incremental
+set present [lsort [lmap inst [$block getInsts] {$inst getName}]]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -249,6 +250,33 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
 }
 foreach line $report_lines {
   puts $line
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold on the balanced clock
+# ----------------------------------------------------------------------------
+# A delay buffer scales with the corner more than the trunk's wire does: on
+# the first ECO round's extraction the east turnaround, on tap 7's chain of
+# nine buffers, was clocked 68 ps before hop 7's registers at SS but about
+# 170 ps before them at FF, and its crossings into hop 7 missed hold at FF by
+# up to 40.5 ps. Setup and hold are therefore repaired again here, as in
+# top_eco.tcl: scan enable and test mode free and their own paths cut, the
+# hold cells freed, setup first. The nets that exist keep their extraction;
+# the new ones are timed without wire, as in the earlier rounds (EST-0027).
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set_false_path -from [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin  4 -verbose
+unset_path_exceptions -from [get_ports {scan_en test_mode}]
+read_sdc_checked $root/constraints/nxr_ring.func.sdc
+
+# Every cell that is new in this round, the delay buffers and the repair's
+set added {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact -sorted $present [$inst getName]] < 0} {
+    lappend added $inst
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -347,6 +375,5 @@ foreach line $report_lines {
 puts $report [format "%-22s %d" eco_clock_buffers [llength $added]]
 puts $report [format "%-22s %d" eco_rerouted_nets [llength $reroute]]
 close $report
-estimate_parasitics -placement
 report_timing $eco/eco_repaired_timing.rpt
 write_db $eco/repaired.odb
