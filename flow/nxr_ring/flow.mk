@@ -102,9 +102,10 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # record "fourth top route"); the route is then tried again with the wires of
 # the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
 # names the database, DEF, SPEF and netlist that the stages after it read: by
-# default the clock round's below; TOP_FINAL=$(TOP_BUILD)/eco/final or
-# $(TOP_BUILD)/final (with signoff's -D stage=...) takes another stage's.
-TOP_FINAL ?= $(TOP_BUILD)/clock/eco/final
+# default the last round's below; TOP_FINAL=$(TOP_BUILD)/clock/eco/final,
+# $(TOP_BUILD)/eco/final or $(TOP_BUILD)/final (with signoff's -D stage=...)
+# takes another stage's.
+TOP_FINAL ?= $(TOP_BUILD)/touchup/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
@@ -134,8 +135,7 @@ $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v 
 
 # The clock round balances the top's ring registers against the hops' on the
 # first round's extraction (top_eco_clock.tcl, into clock/eco/repaired.odb),
-# and top_eco_route.tcl routes it with clock/ as its build folder. Its
-# outputs in clock/eco/ are the hand-off.
+# and top_eco_route.tcl routes it with clock/ as its build folder.
 TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_clock_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/clock/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/clock.sha
@@ -145,8 +145,23 @@ $(TOP_BUILD)/clock/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/sta
 $(TOP_BUILD)/clock/eco/final.odb: $(TOP_BUILD)/clock/eco/repaired.odb $(TOP_BUILD)/stamps/clock_route.sha
 	@$(call eco_route,$(TOP_BUILD)/clock,$(TOP_BUILD)/clock_route)
 
-$(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/clock/eco/final.v: \
-  $(TOP_BUILD)/clock/eco/final.odb
+$(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/clock/eco/final.v \
+  $(TOP_BUILD)/clock/eco/route_drc.rpt: $(TOP_BUILD)/clock/eco/final.odb
+
+# A last round of top_eco.tcl on the clock round's routed database mends the
+# setup, hold and router markers that the clock round leaves, with touchup/
+# as its build folder. Its outputs in touchup/eco/ are the hand-off.
+TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_touchup_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/touchup/eco/repaired.odb: $(TOP_BUILD)/clock/eco/final.odb $(TOP_BUILD)/stamps/touchup.sha
+	NXR_BUILD=$(TOP_BUILD)/touchup NXR_ECO_SOURCE=$(TOP_BUILD)/clock/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco.tcl > $(TOP_BUILD)/touchup.log 2>&1
+
+$(TOP_BUILD)/touchup/eco/final.odb: $(TOP_BUILD)/touchup/eco/repaired.odb $(TOP_BUILD)/stamps/touchup_route.sha
+	@$(call eco_route,$(TOP_BUILD)/touchup,$(TOP_BUILD)/touchup_route)
+
+$(TOP_BUILD)/touchup/eco/final.def $(TOP_BUILD)/touchup/eco/final.spef $(TOP_BUILD)/touchup/eco/final.v: \
+  $(TOP_BUILD)/touchup/eco/final.odb
 
 # ----------------------------------------------------------------------------
 # Stream out
