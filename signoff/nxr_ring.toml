@@ -5,11 +5,11 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The clock round's database is judged; another stage's with
-# -D stage=eco/final (ECO stage),
+# The last ECO round's database is judged; another stage's with
+# -D stage=clock/eco/final (clock round), -D stage=eco/final (ECO stage),
 # -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "clock/eco/final"
+stage = "touchup/eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

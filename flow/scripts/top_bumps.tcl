@@ -25,7 +25,34 @@ foreach net {VDD VSS} {
 # those straps is fed at five points spread across the pad.
 set pad    16.0
 set points {VDD {} VSS {}}
-foreach site [bump_sites] {
+
+# bump_sites spreads ceil(height / 50) rows over the die. At the rebuilt
+# top's 205.2 um that is five rows, the outer two 2.6 um from the edges with
+# half of each pad off the die, and their feed points lay off the grid (the
+# sign-off IR check stopped on them, run record "trunk rebuild"). Only the
+# rows whose pads lie on the die are kept, centred again: a row fewer moves
+# the first row by 25 um, four M8 pitches, so the bumps stay where the grid
+# expects them. The columns and the nets' alternation are those of
+# bump_sites.
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set sites      [bump_sites]
+set all_rows   [lsort -real -unique [lmap site $sites {lindex $site 2}]]
+set columns    [lsort -real -unique [lmap site $sites {lindex $site 1}]]
+set rows       [expr {int(floor(($die_height - $pad) / 50.0)) + 1}]
+set first_y    [expr {($die_height - 50.0 * ($rows - 1)) / 2}]
+if {abs(fmod($first_y - [lindex $all_rows 0], 6.25)) > 1e-3 && abs(fmod($first_y - [lindex $all_rows 0], 6.25) - 6.25) > 1e-3} {
+  error [format "the kept bump rows start at %.3f um, off the M8 pitch of the first row at %.3f um" $first_y [lindex $all_rows 0]]
+}
+set sites {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < [llength $columns]} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    lappend sites [list $net [lindex $columns $column] [expr {$first_y + $row * 50.0}]]
+  }
+}
+puts [format "bumps: %d rows of %d kept of %d rows, first row at %.3f um" $rows [llength $columns] [llength $all_rows] $first_y]
+
+foreach site $sites {
   lassign $site net x y
   set fed 0
   foreach strap [dict get $straps $net] {
