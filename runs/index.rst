@@ -24,6 +24,8 @@ top_route_fourth     nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)  0       
 top_eco              nxr_ring  sign-off    +0.2      0       -8.3 (FF)  0         1      143,794 (die)
 top_eco_round2       nxr_ring  sign-off    +0.25     0       +5.3 (FF)  0         2      143,794 (die)
 top_eco_round3       nxr_ring  sign-off    +9.5      0       +5.2 (FF)  0         0      143,794 (die)
+hop_tree             nxr_hop   sign-off    0         0       +1.1 (FF)  0         0      13,959 (die)
+top_trunk            nxr_ring  sign-off    +4.0      0       -1.3 (FF)  0         1      152,738 (die)
 ===================  ========  ==========  ========  ======  =========  ========  =====  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -68,3 +70,20 @@ one VSS via landing, and swapped three trunk pair buffers to LVT, which
 brought the trunk's leaves within 11.1 ps. Sign-off ran whole and ended
 OPEN, with every group passing but the well check's tool fault (run record
 "third ECO round").
+
+The hop was rebuilt with its gate and gated trees rebuilt by the script,
+SLVT clock buffers and a core sized for a growth of 1.32; it signs off with
+a latency of 208.9 ps at SS (was 283.1) and 45.0% utilization (was 48.9%)
+(run record "hop tree rebuild").
+
+The top was rebuilt on it with a trunk of short stages, the taps fed off the
+hops' path, the top's gated trees and gate feeds rebuilt and each early leaf
+delayed at the tree stage, then repaired in three rounds: the ECO round, a
+clock round that balanced the taps' leaves on the extraction, and a last ECO
+round (run record "trunk rebuild"). The routed trunk was found on M4 at
+minimum width. The scripts of the fourth top route's Vt stage and of its
+second and third ECO rounds (``top_eco_vt.tcl``, ``top_eco_vt_apply.tcl``,
+``top_eco_round2.tcl``, ``top_eco_round3.tcl``) were written for that route's
+database and were removed with this rebuild; they are in the history up to
+commit b9fa3b2.
+

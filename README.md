@@ -4,46 +4,47 @@ Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chi
 
 ![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/layout.png)
 
-The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "third ECO round". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop rebuild").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "trunk rebuild". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop tree rebuild").
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop rebuilt from a clean checkout (run record "hop rebuild").
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop with its rebuilt clock tree and larger core (run record "hop tree rebuild").
 
 The top level is not signed off yet:
 
-- Its fourth route (run record "fourth top route") was repaired and rerouted by the ECO stage, its setup was repaired by Vt swaps alone (run record "ECO stage"), a second ECO round mended hold, slew and clock slew (run record "second ECO round"), and a third rerouted the two nets at its routing markers and evened the trunk's leaves by Vt (run record "third ECO round"). All of them are `make top-eco`: `flow/scripts/top_eco.tcl` and `top_eco_route.tcl` write `build/nxr_ring/eco/`, `top_eco_vt.tcl` and `top_eco_vt_apply.tcl` write `build/nxr_ring/eco_vt/`, and `top_eco_round2.tcl` and `top_eco_round3.tcl`, each with `top_eco_route.tcl`, write `build/nxr_ring/round2/eco/` and `build/nxr_ring/round3/eco/`. The last is the hand-off: the GDS, the views, the sign-off and the project checks read it.
-- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN. Every group passes but `lvs`, which is open on its pending row alone.
+- It was rebuilt from synthesis on that hop, with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"). `make top-eco` then runs three rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/`. The last is the hand-off: the GDS, the views, the sign-off and the project checks read it.
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus. TOP_STATUS_LINE
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
-- The project checks still miss the ring insertion delay, the skew, the clock-buffer IR summed over both levels, flat setup and hold, and the hop's utilization and tree targets.
+- The project checks pass scan, BIST, four-state, wells, utilization, channels, SLVT share and the trunk's leaves (5.7 ps), and still miss the ring insertion delay (656.0 ps), the skew (155.5 ps), the clock-buffer IR summed over both levels (1.633%) and flat setup and hold. The hop tree meets its 230 ps but not its 25 ps spread.
+- The trunk is routed on M4 at minimum width, not on the wide M6 wires that the tree stage asks for, and takes about 400 ps to the hop pins at SS. The hops' registers alone reach 645 ps, so the trunk is the largest part of the insertion miss; the next top rebuild has to hold the trunk to M6.
 
 The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Hop cells | nearest 23,500 | 24,007 at LANES = 7 | first_synthesis |
-| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_rebuild; top_eco_round3 |
-| Hop sign-off | SIGNOFF PASS | PASS, 29 checks | hop_rebuild |
-| Hop setup, hold slack | 0 or more | +33.4 ps (SS), +1.7 ps (FF) | hop_rebuild |
-| Hop static IR drop at virus power | 0.6% | 0.42% | hop_rebuild |
-| Hop utilization | 46% | 48.9% (missed) | hop_rebuild |
-| Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 283.1 ps, 61.6 ps (missed) | hop_rebuild |
-| SLVT share | at most 25% of cells | 10.55% in the hop, 10.21% in the top | top_eco_round3 (`make checks`) |
-| Top sign-off | SIGNOFF PASS | OPEN: 27 groups pass; lvs open on its well row, pending as a tool fault | top_eco_round3 |
-| Top setup, hold slack (sign-off) | 0 or more | +9.5 ps (SS), +5.2 ps (FF) | top_eco_round3 |
-| Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 47.5 ps, 0.293 ns (no pin over) | top_eco_round3 |
-| Flat timing, both netlists and parasitics | 0 or more | setup -16.6 ps (SS, cluster inputs, missed), hold -2.5 ps (FF, collar to SRAM inside the hops, missed) | top_eco_round3 (`make checks`) |
-| Ring insertion from the corner pin | at most 600 ps | 754.3 ps with 5% OCV (missed), latest in the sequencer | top_eco_round3 (`make checks`) |
-| Skew across partitions and turnarounds | at most 100 ps | 190.2 ps with OCV (missed); trunk leaves 11.1 ps (limit 15) | top_eco_round3 (`make checks`) |
-| Top static IR drop at virus power | 1.6% | 1.39% (8.77 mV; 15 x 4 bumps, 450 feed points a rail) | top_eco_round3 |
-| Clock-buffer IR, both levels summed | at most 1.6% | 1.759% at a hop 6 clock buffer (missed); top clock cells 0.98% | top_eco_round3 (`make checks`) |
-| Top outline | about 4:1, channels at most 12 um | 3.64:1, channels 10.80 um, bands 10.26 um; 723.6 x 211.68 um at 46% | top_place, rtl_freeze, top_route_fourth |
-| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_eco_round3 (`make checks`) |
-| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_eco_round3 (`make checks`) |
-| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_eco_round3 (`make checks`) |
+| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_tree; top_trunk |
+| Hop sign-off | SIGNOFF PASS | PASS, 28 checks (and the record written) | hop_tree |
+| Hop setup, hold slack | 0 or more | +59.2 ps (SS), +1.1 ps (FF) | hop_tree |
+| Hop static IR drop at virus power | 0.6% | 0.34% | hop_tree |
+| Hop utilization | 46% | 45.0% | hop_tree |
+| Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 208.9 ps; skew 43.2 ps (missed) | hop_tree |
+| SLVT share | at most 25% of cells | 11.55% in the hop, 3.28% in the top | top_trunk (`make checks`) |
+| Top sign-off | SIGNOFF PASS | TOP_VERDICT | top_trunk |
+| Top setup, hold slack (sign-off) | 0 or more | +4.0 ps (SS), -1.3 ps (FF, 2 cluster inject inputs, pending) | top_trunk |
+| Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 57.9 ps, 0.289 ns (no pin over) | top_trunk |
+| Flat timing, both netlists and parasitics | 0 or more | setup -36.2 ps (SS, cluster inject inputs into the hops, missed; was -16.6), hold -6.9 ps (FF, east turnaround into hop 7, missed) | top_trunk (`make checks`) |
+| Ring insertion from the corner pin | at most 600 ps | 656.0 ps with 5% OCV (missed; was 754.3), latest in the west turnaround; the hops' registers up to 645 ps | top_trunk (`make checks`) |
+| Skew across partitions and turnarounds | at most 100 ps | 155.5 ps with OCV (missed; was 190.2); trunk leaves 5.7 ps (limit 15) | top_trunk (`make checks`) |
+| Top static IR drop at virus power | 1.6% | 1.30% (8.19 mV; 15 x 4 bumps, 450 feed points a rail) | top_trunk |
+| Clock-buffer IR, both levels summed | at most 1.6% | 1.633% at a hop 6 clock cell (missed; was 1.759%); top clock cells 1.29% | top_trunk (`make checks`) |
+| Top outline | about 4:1, channels at most 12 um | 3.63:1, channels 10.80 um, bands 10.26 um; 744.3 x 205.2 um | top_trunk (`make checks`) |
+| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_trunk (`make checks`) |
+| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_trunk (`make checks`) |
+| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_trunk (`make checks`) |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
-| Top route | no overflow, no marker | global route 0 overflow; 0 router markers, and sign-off's routing check passes, after the third ECO round | top_eco_round3 |
+| Top route | no overflow, no marker | global route 0 overflow; 1 router marker (M3 spacing to VSS in the west turnaround, pending) after the last ECO round | top_trunk |
 
 The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
