@@ -2,29 +2,29 @@ name,figure,value
 nxr_hop,bench_hop_bits_per_cycle,448
 nxr_hop,bench_virus_end_ns,4340
 nxr_hop,bench_virus_start_ns,498
-nxr_hop,cell_area_um2,4386.42
-nxr_hop,core_area_um2,11943.9
-nxr_hop,die_area_um2,13007.7
+nxr_hop,cell_area_um2,4328.98
+nxr_hop,core_area_um2,12856.5
+nxr_hop,die_area_um2,13959.5
 nxr_hop,excepted_endpoints,0
 nxr_hop,exceptions,2
-nxr_hop,hold_slack_ns,0.001745
+nxr_hop,hold_slack_ns,0.001127
 nxr_hop,period_ns,0.9375
-nxr_hop,power_mw,33.3767
-nxr_hop,setup_slack_ns,0.033431
+nxr_hop,power_mw,32.2527
+nxr_hop,setup_slack_ns,0.059156
 nxr_hop,synth_cells,24007
 nxr_hop,timed_endpoints,19814
-nxr_hop,wire_length_um,324733
+nxr_hop,wire_length_um,327706
 nxr_ring,bench_hop_bits_per_cycle,448
-nxr_ring,cell_area_um2,4623.45
-nxr_ring,core_area_um2,142842
-nxr_ring,die_area_um2,143794
+nxr_ring,cell_area_um2,4574.21
+nxr_ring,core_area_um2,151758
+nxr_ring,die_area_um2,152738
 nxr_ring,excepted_endpoints,520
 nxr_ring,exceptions,28
-nxr_ring,hold_slack_ns,0.005165
+nxr_ring,hold_slack_ns,-0.001321
 nxr_ring,max_delays_ns,15.9375
 nxr_ring,period_ns,0.9375
-nxr_ring,power_mw,278.237
-nxr_ring,setup_slack_ns,0.009467
+nxr_ring,power_mw,268.449
+nxr_ring,setup_slack_ns,0.004039
 nxr_ring,synth_cells,14193
 nxr_ring,timed_endpoints,55447
-nxr_ring,wire_length_um,437577
+nxr_ring,wire_length_um,437816

@@ -207,9 +207,9 @@ database (36 minutes) ended::
     SIGNOFF FAIL nxr_ring (not signed off): 25 passed; failed: routing, slack; open: lvs; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
 The hold misses and the marker were then listed as pending (three rows,
-with their figures), and the run was repeated::
+with their figures), and the run was repeated (-j 14, 36 minutes)::
 
-    VERDICT_LINE
+    SIGNOFF OPEN nxr_ring (not signed off): 25 passed; open: routing, lvs, slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
 =====================================  ==========================================  ================
 Figure (report.json, first run)        Value                                       Limit

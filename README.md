@@ -13,7 +13,7 @@ The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGN
 The top level is not signed off yet:
 
 - It was rebuilt from synthesis on that hop, with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"). `make top-eco` then runs three rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/`. The last is the hand-off: the GDS, the views, the sign-off and the project checks read it.
-- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus. TOP_STATUS_LINE
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 25 groups pass, and routing, slack and lvs are open on their pending rows alone. Routing has one M3 spacing marker to VSS in the west turnaround, and slack two cluster inject inputs 1.3 ps short of hold at FF.
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
 - The project checks pass scan, BIST, four-state, wells, utilization, channels, SLVT share and the trunk's leaves (5.7 ps), and still miss the ring insertion delay (656.0 ps), the skew (155.5 ps), the clock-buffer IR summed over both levels (1.633%) and flat setup and hold. The hop tree meets its 230 ps but not its 25 ps spread.
 - The trunk is routed on M4 at minimum width, not on the wide M6 wires that the tree stage asks for, and takes about 400 ps to the hop pins at SS. The hops' registers alone reach 645 ps, so the trunk is the largest part of the insertion miss; the next top rebuild has to hold the trunk to M6.
@@ -30,7 +30,7 @@ The RTL is frozen (run record "RTL freeze"). The figures come from the runs name
 | Hop utilization | 46% | 45.0% | hop_tree |
 | Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 208.9 ps; skew 43.2 ps (missed) | hop_tree |
 | SLVT share | at most 25% of cells | 11.55% in the hop, 3.28% in the top | top_trunk (`make checks`) |
-| Top sign-off | SIGNOFF PASS | TOP_VERDICT | top_trunk |
+| Top sign-off | SIGNOFF PASS | OPEN: 25 groups pass; routing (1 M3 marker), slack (hold at FF on 2 cluster inputs, -1.3 ps) and lvs (well row, a tool fault) open on their pending rows | top_trunk |
 | Top setup, hold slack (sign-off) | 0 or more | +4.0 ps (SS), -1.3 ps (FF, 2 cluster inject inputs, pending) | top_trunk |
 | Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 57.9 ps, 0.289 ns (no pin over) | top_trunk |
 | Flat timing, both netlists and parasitics | 0 or more | setup -36.2 ps (SS, cluster inject inputs into the hops, missed; was -16.6), hold -6.9 ps (FF, east turnaround into hop 7, missed) | top_trunk (`make checks`) |
