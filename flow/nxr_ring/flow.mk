@@ -23,7 +23,7 @@ TOP_SOURCES_place     = flow/scripts/top_place.tcl flow/scripts/top_scan_chains.
                         constraints/nxr_ring.func.sdc constraints/nxr_ring.shift.sdc
 TOP_SOURCES_cts       = flow/scripts/top_cts.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_groute    = flow/scripts/top_groute.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_final     = flow/scripts/top_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_final     = flow/scripts/top_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_eco       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_gds       = $(TOP_LYT)
 TOP_SOURCES_picture   = flow/scripts/gds_picture.py
@@ -107,7 +107,7 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # takes another stage's.
 TOP_FINAL ?= $(TOP_BUILD)/touchup/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
-TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
@@ -137,7 +137,7 @@ $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v 
 # first round's extraction (top_eco_clock.tcl, into clock/eco/repaired.odb),
 # and top_eco_route.tcl routes it with clock/ as its build folder.
 TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_clock_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_clock_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/clock/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/clock.sha
 	NXR_BUILD=$(TOP_BUILD)/clock NXR_ECO_SOURCE=$(TOP_BUILD)/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
 	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco_clock.tcl > $(TOP_BUILD)/clock.log 2>&1
@@ -152,7 +152,7 @@ $(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/
 # setup, hold and router markers that the clock round leaves, with touchup/
 # as its build folder. Its outputs in touchup/eco/ are the hand-off.
 TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_touchup_route = flow/scripts/top_eco_route.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_touchup_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/touchup/eco/repaired.odb: $(TOP_BUILD)/clock/eco/final.odb $(TOP_BUILD)/stamps/touchup.sha
 	NXR_BUILD=$(TOP_BUILD)/touchup NXR_ECO_SOURCE=$(TOP_BUILD)/clock/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
 	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco.tcl > $(TOP_BUILD)/touchup.log 2>&1

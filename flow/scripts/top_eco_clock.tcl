@@ -16,8 +16,13 @@
 # the tree stage's balance buffers, where it has any. The buffers are BUFx4,
 # about 25 ps each at SS once routed.
 #
-# The cells that exist stay where they are; the new buffers are legalized
-# beside their leaves. The wires of every net whose pins changed and of the
+# A delay buffer scales with the corner more than the trunk's wire does, so
+# the balance can leave hold short at FF where a turnaround's registers meet
+# a hop's: setup is then repaired with 5 ps of margin and hold with 4, as in
+# top_eco.tcl.
+#
+# The cells that exist stay where they are; the new buffers and the repair's
+# cells are legalized beside their loads. The wires of every net whose pins changed and of the
 # nets of the cells beside the new buffers are destroyed, and global routing
 # gives them new guides, as in top_eco.tcl. The result, eco/repaired.odb under
 # NXR_BUILD, is routed by top_eco_route.tcl.

@@ -54,6 +54,23 @@ foreach name [regexp -all -inline {\S+} $free] {
 puts "eco route: [llength [regexp -all -inline {\S+} $free]] instances named, wires of [llength $freed] more nets destroyed"
 
 # ----------------------------------------------------------------------------
+# Trunk nets to be rerouted
+# ----------------------------------------------------------------------------
+# A trunk net whose pins changed has no wire, and incremental global route
+# gave it guides on M4 again: they are moved up to M6 and M7, as in the route
+# stage.
+source [file dirname [info script]]/trunk_guides.tcl
+set moved 0
+foreach net [$block getNets] {
+  if {[trunk_net $net] && [$net getWire] eq "NULL"} {
+    set count [trunk_guides_up $net]
+    puts "eco route: [$net getName] guided on M6 and M7, $count guides"
+    incr moved
+  }
+}
+puts "eco route: $moved trunk nets guided on M6 and M7"
+
+# ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 detailed_route \

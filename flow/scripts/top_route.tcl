@@ -31,6 +31,40 @@ set m5_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer M5]]
 $m5_rule setWidth [[[ord::get_db_tech] findLayer M5] getWidth]
 
 # ----------------------------------------------------------------------------
+# Trunk on M6 and M7
+# ----------------------------------------------------------------------------
+# Under every M7 strap the grid's M2-to-M7 stacks land on M6 at every rail,
+# 54 nm tall and 0.27 um apart. Between two landings there is 216 nm, and a
+# 0.16 um wire with 72 nm on either side needs 304: no trunk net at the tree
+# stage's width can cross a strap on M6. Global route therefore put every
+# trunk net on M4 at its minimum width, 20 ohm/um against M6's 12 at the
+# minimum (the platform's wire values), and the routed trunk took about
+# 400 ps to the hops' clock pins where the tree stage, which estimates the
+# clock on M6, expected 305 (run record "trunk rebuild"). The trunk keeps
+# its 72 nm spacing, takes M6 at its minimum width, which passes between the
+# landings, and M7 at 0.16 um, which runs between the straps.
+set m6_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer M6]]
+$m6_rule setWidth [[[ord::get_db_tech] findLayer M6] getWidth]
+
+# The trunk's guides are moved up to M6 and M7 (trunk_guides.tcl).
+source [file dirname [info script]]/trunk_guides.tcl
+# The taps' nets count as trunk: they carry the tree builder's rule, not
+# trunk_rule, and tap 0's runs 78 um east and 59 um north to the west
+# turnaround's gates, the latest branch of the rebuilt trunk.
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[trunk_net $net]} {
+    set count [trunk_guides_up $net]
+    puts "route: [$net getName] guided on M6 and M7, $count guides"
+    incr moved
+  }
+}
+puts "route: $moved trunk nets guided on M6 and M7"
+if {$moved < 28} {
+  error "route: only $moved trunk nets found, 28 expected"
+}
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 # The router keeps a marker report of every iteration (route_drc.rpt-N.rpt),
