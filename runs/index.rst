@@ -26,6 +26,7 @@ top_eco_round2       nxr_ring  sign-off    +0.25     0       +5.3 (FF)  0       
 top_eco_round3       nxr_ring  sign-off    +9.5      0       +5.2 (FF)  0         0      143,794 (die)
 hop_tree             nxr_hop   sign-off    0         0       +1.1 (FF)  0         0      13,959 (die)
 top_trunk            nxr_ring  sign-off    +4.0      0       -1.3 (FF)  0         1      152,738 (die)
+top_trunk_m6         nxr_ring  sign-off    +11.9     0       +4.1 (FF)  0         0      152,738 (die)
 ===================  ========  ==========  ========  ======  =========  ========  =====  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -87,3 +88,11 @@ second and third ECO rounds (``top_eco_vt.tcl``, ``top_eco_vt_apply.tcl``,
 database and were removed with this rebuild; they are in the history up to
 commit b9fa3b2.
 
+The trunk of that rebuild was found on M4 because the grid's stacks under
+the M7 straps leave no room for its 0.16 um M6 wires. The top was routed
+again from the same global route with the trunk's guides moved up to M6
+(at its minimum width) and M7, then repaired in the same three rounds; the
+hops' clock pins came 85 to 90 ps earlier, and the ring insertion delay
+fell to 560.4 ps, within its limit. A fourth ECO round mended the slew that
+the third round's reroute left on one scan net, and sign-off ended OPEN
+with only the well check's tool row open (run record "trunk on M6").

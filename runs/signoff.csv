@@ -15,16 +15,16 @@ nxr_hop,synth_cells,24007
 nxr_hop,timed_endpoints,19814
 nxr_hop,wire_length_um,327706
 nxr_ring,bench_hop_bits_per_cycle,448
-nxr_ring,cell_area_um2,4574.21
+nxr_ring,cell_area_um2,4528.18
 nxr_ring,core_area_um2,151758
 nxr_ring,die_area_um2,152738
 nxr_ring,excepted_endpoints,520
 nxr_ring,exceptions,28
-nxr_ring,hold_slack_ns,-0.001321
+nxr_ring,hold_slack_ns,0.004142
 nxr_ring,max_delays_ns,15.9375
 nxr_ring,period_ns,0.9375
-nxr_ring,power_mw,268.449
-nxr_ring,setup_slack_ns,0.004039
+nxr_ring,power_mw,268.117
+nxr_ring,setup_slack_ns,0.011924
 nxr_ring,synth_cells,14193
 nxr_ring,timed_endpoints,55447
-nxr_ring,wire_length_um,437816
+nxr_ring,wire_length_um,435595

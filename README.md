@@ -4,7 +4,7 @@ Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chi
 
 ![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/layout.png)
 
-The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "trunk rebuild". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop tree rebuild").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "trunk on M6". The routed hop is shown in `doc/images/hop_layout.png` (run record "hop tree rebuild").
 
 ## Status
 
@@ -12,39 +12,39 @@ The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGN
 
 The top level is not signed off yet:
 
-- It was rebuilt from synthesis on that hop, with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"). `make top-eco` then runs three rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/`. The last is the hand-off: the GDS, the views, the sign-off and the project checks read it.
-- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 25 groups pass, and routing, slack and lvs are open on their pending rows alone. Routing has one M3 spacing marker to VSS in the west turnaround, and slack two cluster inject inputs 1.3 ps short of hold at FF.
+- It was rebuilt from synthesis on that hop, with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"), and routed again from the same global route with the trunk's guides moved up to M6 and M7 (run record "trunk on M6"). `make top-eco` then runs four rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/` and `build/nxr_ring/finish/eco/`. The last is the hand-off: the GDS, the views, the sign-off and the project checks read it.
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row. Setup, hold, slew, routing, DRC and IR all pass; the M3 marker and the hold misses of the previous hand-off are gone.
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
-- The project checks pass scan, BIST, four-state, wells, utilization, channels, SLVT share and the trunk's leaves (5.7 ps), and still miss the ring insertion delay (656.0 ps), the skew (155.5 ps), the clock-buffer IR summed over both levels (1.633%) and flat setup and hold. The hop tree meets its 230 ps but not its 25 ps spread.
-- The trunk is routed on M4 at minimum width, not on the wide M6 wires that the tree stage asks for, and takes about 400 ps to the hop pins at SS. The hops' registers alone reach 645 ps, so the trunk is the largest part of the insertion miss; the next top rebuild has to hold the trunk to M6.
+- The project checks pass scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.5 ps), the ring insertion delay (560.4 ps, limit 600) and flat hold, and still miss the skew (140.5 ps), the clock-buffer IR summed over both levels (1.632%) and flat setup on the cluster inject inputs (-28.1 ps). The hop tree meets its 230 ps but not its 25 ps spread.
+- The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
 The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Hop cells | nearest 23,500 | 24,007 at LANES = 7 | first_synthesis |
-| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_tree; top_trunk |
+| Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | hop_tree; top_trunk_m6 |
 | Hop sign-off | SIGNOFF PASS | PASS, 28 checks (and the record written) | hop_tree |
 | Hop setup, hold slack | 0 or more | +59.2 ps (SS), +1.1 ps (FF) | hop_tree |
 | Hop static IR drop at virus power | 0.6% | 0.34% | hop_tree |
 | Hop utilization | 46% | 45.0% | hop_tree |
 | Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 208.9 ps; skew 43.2 ps (missed) | hop_tree |
-| SLVT share | at most 25% of cells | 11.55% in the hop, 3.28% in the top | top_trunk (`make checks`) |
-| Top sign-off | SIGNOFF PASS | OPEN: 25 groups pass; routing (1 M3 marker), slack (hold at FF on 2 cluster inputs, -1.3 ps) and lvs (well row, a tool fault) open on their pending rows | top_trunk |
-| Top setup, hold slack (sign-off) | 0 or more | +4.0 ps (SS), -1.3 ps (FF, 2 cluster inject inputs, pending) | top_trunk |
-| Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 57.9 ps, 0.289 ns (no pin over) | top_trunk |
-| Flat timing, both netlists and parasitics | 0 or more | setup -36.2 ps (SS, cluster inject inputs into the hops, missed; was -16.6), hold -6.9 ps (FF, east turnaround into hop 7, missed) | top_trunk (`make checks`) |
-| Ring insertion from the corner pin | at most 600 ps | 656.0 ps with 5% OCV (missed; was 754.3), latest in the west turnaround; the hops' registers up to 645 ps | top_trunk (`make checks`) |
-| Skew across partitions and turnarounds | at most 100 ps | 155.5 ps with OCV (missed; was 190.2); trunk leaves 5.7 ps (limit 15) | top_trunk (`make checks`) |
-| Top static IR drop at virus power | 1.6% | 1.30% (8.19 mV; 15 x 4 bumps, 450 feed points a rail) | top_trunk |
-| Clock-buffer IR, both levels summed | at most 1.6% | 1.633% at a hop 6 clock cell (missed; was 1.759%); top clock cells 1.29% | top_trunk (`make checks`) |
-| Top outline | about 4:1, channels at most 12 um | 3.63:1, channels 10.80 um, bands 10.26 um; 744.3 x 205.2 um | top_trunk (`make checks`) |
-| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_trunk (`make checks`) |
-| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_trunk (`make checks`) |
-| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_trunk (`make checks`) |
+| SLVT share | at most 25% of cells | 11.55% in the hop, 3.52% in the top | top_trunk_m6 (`make checks`) |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 groups pass; lvs (well row, a tool fault) open on its pending row | top_trunk_m6 |
+| Top setup, hold slack (sign-off) | 0 or more | +11.9 ps (SS), +4.1 ps (FF) | top_trunk_m6 |
+| Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 58.6 ps, no pin over 0.32 ns | top_trunk_m6 |
+| Flat timing, both netlists and parasitics | 0 or more | setup -28.1 ps (SS, cluster inject inputs into the hops, missed; was -36.2), hold +4.1 ps (FF; was -6.9) | top_trunk_m6 (`make checks`) |
+| Ring insertion from the corner pin | at most 600 ps | 560.4 ps with 5% OCV (was 656.0), latest in the west turnaround; the hops' registers up to 556.9 ps | top_trunk_m6 (`make checks`) |
+| Skew across partitions and turnarounds | at most 100 ps | 140.5 ps with OCV (missed; was 155.5); trunk leaves 4.5 ps (limit 15) | top_trunk_m6 (`make checks`) |
+| Top static IR drop at virus power | 1.6% | 1.30% (8.19 mV; 15 x 4 bumps, 450 feed points a rail) | top_trunk_m6 |
+| Clock-buffer IR, both levels summed | at most 1.6% | 1.632% at a hop 6 clock cell, VDD (missed; was 1.633%); VSS 1.566%; top clock cells 1.22% | top_trunk_m6 (`make checks`) |
+| Top outline | about 4:1, channels at most 12 um | 3.63:1, channels 10.80 um, bands 10.26 um; 744.3 x 205.2 um | top_trunk_m6 (`make checks`) |
+| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | top_trunk_m6 (`make checks`) |
+| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | top_trunk_m6 (`make checks`) |
+| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | top_trunk_m6 (`make checks`) |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
-| Top route | no overflow, no marker | global route 0 overflow; 1 router marker (M3 spacing to VSS in the west turnaround, pending) after the last ECO round | top_trunk |
+| Top route | no overflow, no marker | global route 0 overflow; 0 router markers after the fourth ECO round | top_trunk_m6 |
 
 The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
