@@ -44,23 +44,23 @@ The verdict line::
 
     SIGNOFF PASS nxr_hop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-============================  ====================  ========================
-Figure (report.json)          Value                 Limit or target
-============================  ====================  ========================
-Setup slack, func, SS         +33.4 ps              0 or more
-Hold slack, func, SS / FF     +21.8 / +1.7 ps       0 or more
-Setup slack, shift, SS        +4,630.2 ps           0 or more
-Clock latency at SS           283.1 ps              230 ps (plan)
-Clock skew at SS              61.6 ps               25 ps (plan)
+============================  =====================  ========================
+Figure (report.json)          Value                  Limit or target
+============================  =====================  ========================
+Setup slack, func, SS         +33.4 ps               0 or more
+Hold slack, func, SS / FF     +21.8 / +1.7 ps        0 or more
+Setup slack, shift, SS        +4,630.2 ps            0 or more
+Clock latency at SS           283.1 ps               230 ps (plan)
+Clock skew at SS              61.6 ps                25 ps (plan)
 Port skew                     35.1 ps
 Worst clock slew              57.5 ps
-Static IR drop, worst rail    0.42% (2.6 mV)        0.6%
+Static IR drop, worst rail    0.42% (2.6 mV)         0.6%
 Power at SS, virus            33.4 mW
 DRC violations                0 (36 of 144 windows)
 Placed cells                  29,671
-Utilization                   48.9%                 46% (plan)
-Throughput                    448 bits per cycle    384
-============================  ====================  ========================
+Utilization                   48.9%                  46% (plan)
+Throughput                    448 bits per cycle     384
+============================  =====================  ========================
 
 The views' clock reports, one corner a session (``views/*_clock.rpt``):
 

@@ -60,15 +60,15 @@ of its pins an access point, and no pin of the design was left without one.
 The second attempt destroyed the wires of 29 more nets around that cell and
 ended:
 
-=========  ========
+=========  ==========
 Iteration  Markers
-=========  ========
+=========  ==========
 0          9,258
 1          1,098
 2          973
 3 to 5     82, 24, 17
 6 to 13    down to 1
-=========  ========
+=========  ==========
 
 The marker left (``eco/route_drc.rpt``) is M3 spacing between VSS and
 net9436 at (710.03, 120.93) um, beside the via stack of the east end M7
@@ -121,24 +121,24 @@ The margin of 8 ps was not reached at 20 endpoints (RSZ-0062).
 5. Project checks (``make checks``)
 ===================================
 
-==============================  =========================  ==================
-Check                           Result                     Limit
-==============================  =========================  ==================
-Scan shift, every chain         22 passed, 0 failed        no mismatch
-BIST on all 16 SRAMs            95 passed, 0 failed        every SRAM passes
-Four-state after reset          31 passed, 0 failed        no unknown output
-Well taps, top GDS read flat    5,582 of 5,582 wells       every well tapped
-Hop utilization                 48.93% (missed)            46%
-Channels and bands              10.80 / 10.26 um           12 um
-SLVT share                      hop 10.55%, top 10.18%     25%
-Flat setup, func, SS / FF       -17.7 / +217.3 ps          0
-Flat hold, func, SS / FF        +13.1 / -8.3 ps            0
-Flat setup, shift, SS / FF      +2,733.9 / +2,834.1 ps     0
-Insertion, corner pin to regs   755.6 ps (missed)          600 ps
-Skew, partitions and turnarounds  191.2 ps (missed)        100 ps
-Trunk leaves at the hop pins    21.8 ps (missed)           15 ps
-Clock-buffer IR, both levels    1.759% VDD (missed)        1.6%
-==============================  =========================  ==================
+================================  =========================  ==================
+Check                             Result                     Limit
+================================  =========================  ==================
+Scan shift, every chain           22 passed, 0 failed        no mismatch
+BIST on all 16 SRAMs              95 passed, 0 failed        every SRAM passes
+Four-state after reset            31 passed, 0 failed        no unknown output
+Well taps, top GDS read flat      5,582 of 5,582 wells       every well tapped
+Hop utilization                   48.93% (missed)            46%
+Channels and bands                10.80 / 10.26 um           12 um
+SLVT share                        hop 10.55%, top 10.18%     25%
+Flat setup, func, SS / FF         -17.7 / +217.3 ps          0
+Flat hold, func, SS / FF          +13.1 / -8.3 ps            0
+Flat setup, shift, SS / FF        +2,733.9 / +2,834.1 ps     0
+Insertion, corner pin to regs     755.6 ps (missed)          600 ps
+Skew, partitions and turnarounds  191.2 ps (missed)          100 ps
+Trunk leaves at the hop pins      21.8 ps (missed)           15 ps
+Clock-buffer IR, both levels      1.759% VDD (missed)        1.6%
+================================  =========================  ==================
 
 - The checks read the Vt stage's outputs. Flat setup at SS was -65.4 ps in
   the fourth top route, -22.1 ps on the ECO stage's database and is -17.7 ps
@@ -206,22 +206,22 @@ whole in about 46 minutes and ended::
   passed: 1.39% (8.77 mV) at the 450 bump points of each rail.
 - ``record``: the 14 figures were written to ``runs/signoff.csv``.
 
-==============================  =======================  ===============
-Figure (report.json)            Value                    Limit
-==============================  =======================  ===============
-Setup slack, func, SS           +0.2 ps                  0 or more
-Hold slack, func, FF            -8.3 ps (3 endpoints)    0 or more
-Clock slew at TT                93.6 ps (3 pins)         60 ps
+==============================  ========================  ===============
+Figure (report.json)            Value                     Limit
+==============================  ========================  ===============
+Setup slack, func, SS           +0.2 ps                   0 or more
+Hold slack, func, FF            -8.3 ps (3 endpoints)     0 or more
+Clock slew at TT                93.6 ps (3 pins)          60 ps
 Ring clock latency at SS        649.3 ps
 Clock skew                      103.2 ps
-Router markers                  1                        0
+Router markers                  1                         0
 DRC markers judged              0 (292 of 1,460 windows)  0
-IR drop                         1.39% (8.77 mV)          1.6%
+IR drop                         1.39% (8.77 mV)           1.6%
 Placed cells (top)              33,779
 Utilization                     76.4%
 Wire length                     437,784 um
 Power at SS, virus              278.2 mW
-==============================  =======================  ===============
+==============================  ========================  ===============
 
 7. Still open
 =============

@@ -81,15 +81,15 @@ From ``round2.log``::
 
 The one attempt needed no instance freed (``round2_route_1.log``):
 
-=========  ========
+=========  ==============
 Iteration  Markers
-=========  ========
+=========  ==============
 0          9,644
 1          906
 2          732
 3 to 6     99, 31, 30, 30
 7 to 13    1
-=========  ========
+=========  ==============
 
 The marker left (``round2/eco/route_drc.rpt``) is M3 spacing between VSS and
 net9423 at (709.96, 61.58) um, beside the via stack of the east end M7
@@ -160,46 +160,46 @@ ran on the same database in 27 minutes and ended::
 ``slack``, ``clocks`` and ``electrical`` pass with no pending row, and
 ``routing`` is open on its two pending rows.
 
-==============================  =======================  ===============
-Figure (report.json)            Value                    Limit
-==============================  =======================  ===============
-Setup slack, func, SS           +0.25 ps                 0 or more
-Hold slack, func, FF            +5.3 ps                  0 or more
-Clock slew at TT                47.5 ps (0 pins over)    60 ps
-Worst slew, SS                  0.293 ns (0 pins over)   0.32 ns
+==============================  ========================  ===============
+Figure (report.json)            Value                     Limit
+==============================  ========================  ===============
+Setup slack, func, SS           +0.25 ps                  0 or more
+Hold slack, func, FF            +5.3 ps                   0 or more
+Clock slew at TT                47.5 ps (0 pins over)     60 ps
+Worst slew, SS                  0.293 ns (0 pins over)    0.32 ns
 Ring clock latency at SS        648.9 ps
 Clock skew                      101.6 ps
-Router markers                  2                        0
+Router markers                  2                         0
 DRC markers judged              0 (292 of 1,460 windows)  0
-IR drop                         1.39% (8.78 mV)          1.6%
+IR drop                         1.39% (8.78 mV)           1.6%
 Placed cells (top)              33,881
 Utilization                     76.4%
 Wire length                     437,566 um
 Power at SS, virus              278.3 mW
-==============================  =======================  ===============
+==============================  ========================  ===============
 
 6. Project checks (``make checks``)
 ===================================
 
-==============================  =========================  ==================
-Check                           Result                     Limit
-==============================  =========================  ==================
-Scan shift, every chain         22 passed, 0 failed        no mismatch
-BIST on all 16 SRAMs            95 passed, 0 failed        every SRAM passes
-Four-state after reset          31 passed, 0 failed        no unknown output
-Well taps, top GDS read flat    5,582 of 5,582 wells       every well tapped
-Hop utilization                 48.93% (missed)            46%
-Channels and bands              10.80 / 10.26 um           12 um
-SLVT share                      hop 10.55%, top 10.22%     25%
-Flat setup, func, SS / FF       -19.8 / +216.2 ps          0
-Flat hold, func, SS / FF        +12.0 / -2.5 ps            0
-Flat setup, shift, SS           +2,733.9 ps                0
-Flat hold, shift, FF            -2.5 ps                    0
-Insertion, corner pin to regs   754.3 ps (missed)          600 ps
-Skew, partitions and turnarounds  189.6 ps (missed)        100 ps
-Trunk leaves at the hop pins    22.0 ps (missed)           15 ps
-Clock-buffer IR, both levels    1.759% VDD (missed)        1.6%
-==============================  =========================  ==================
+================================  =========================  ==================
+Check                             Result                     Limit
+================================  =========================  ==================
+Scan shift, every chain           22 passed, 0 failed        no mismatch
+BIST on all 16 SRAMs              95 passed, 0 failed        every SRAM passes
+Four-state after reset            31 passed, 0 failed        no unknown output
+Well taps, top GDS read flat      5,582 of 5,582 wells       every well tapped
+Hop utilization                   48.93% (missed)            46%
+Channels and bands                10.80 / 10.26 um           12 um
+SLVT share                        hop 10.55%, top 10.22%     25%
+Flat setup, func, SS / FF         -19.8 / +216.2 ps          0
+Flat hold, func, SS / FF          +12.0 / -2.5 ps            0
+Flat setup, shift, SS             +2,733.9 ps                0
+Flat hold, shift, FF              -2.5 ps                    0
+Insertion, corner pin to regs     754.3 ps (missed)          600 ps
+Skew, partitions and turnarounds  189.6 ps (missed)          100 ps
+Trunk leaves at the hop pins      22.0 ps (missed)           15 ps
+Clock-buffer IR, both levels      1.759% VDD (missed)        1.6%
+================================  =========================  ==================
 
 - Flat timing: setup at SS misses on the cluster inject inputs, as before
   (-17.7 ps on the Vt stage's database). Hold at FF misses by 2.5 ps; the

@@ -115,46 +115,46 @@ ran whole in 41 minutes, with the two routing rows taken out of
   (section 5).
 - ``record``: the 14 figures were written to ``runs/signoff.csv``.
 
-==============================  =======================  ===============
-Figure (report.json)            Value                    Limit
-==============================  =======================  ===============
-Setup slack, func, SS           +9.5 ps                  0 or more
-Hold slack, func, FF            +5.2 ps                  0 or more
-Clock slew at TT                47.5 ps (0 pins over)    60 ps
-Worst slew, SS                  0.293 ns (0 pins over)   0.32 ns
+==============================  ========================  ===============
+Figure (report.json)            Value                     Limit
+==============================  ========================  ===============
+Setup slack, func, SS           +9.5 ps                   0 or more
+Hold slack, func, FF            +5.2 ps                   0 or more
+Clock slew at TT                47.5 ps (0 pins over)     60 ps
+Worst slew, SS                  0.293 ns (0 pins over)    0.32 ns
 Ring clock latency at SS        648.9 ps
 Clock skew                      102.2 ps
-Router markers                  0                        0
+Router markers                  0                         0
 DRC markers judged              0 (292 of 1,460 windows)  0
-IR drop                         1.39% (8.77 mV)          1.6%
+IR drop                         1.39% (8.77 mV)           1.6%
 Placed cells (top)              33,881
 Utilization                     76.4%
 Wire length                     437,577 um
 Power at SS, virus              278.2 mW
-==============================  =======================  ===============
+==============================  ========================  ===============
 
 5. Project checks (``make checks``)
 ===================================
 
-==============================  =========================  ==================
-Check                           Result                     Limit
-==============================  =========================  ==================
-Scan shift, every chain         22 passed, 0 failed        no mismatch
-BIST on all 16 SRAMs            95 passed, 0 failed        every SRAM passes
-Four-state after reset          31 passed, 0 failed        no unknown output
-Well taps, top GDS read flat    5,582 of 5,582 wells       every well tapped
-Hop utilization                 48.93% (missed)            46%
-Channels and bands              10.80 / 10.26 um           12 um
-SLVT share                      hop 10.55%, top 10.21%     25%
-Flat setup, func, SS / FF       -16.6 / +214.8 ps          0
-Flat hold, func, SS / FF        +12.5 / -2.5 ps            0
-Flat hold at the hop boundary   +1.6 ps (FF)               0
-Flat setup, shift, SS           +2,733.9 ps                0
-Insertion, corner pin to regs   754.3 ps (missed)          600 ps
-Skew, partitions and turnarounds  190.2 ps (missed)        100 ps
-Trunk leaves at the hop pins    11.1 ps                    15 ps
-Clock-buffer IR, both levels    1.759% VDD (missed)        1.6%
-==============================  =========================  ==================
+================================  =========================  ==================
+Check                             Result                     Limit
+================================  =========================  ==================
+Scan shift, every chain           22 passed, 0 failed        no mismatch
+BIST on all 16 SRAMs              95 passed, 0 failed        every SRAM passes
+Four-state after reset            31 passed, 0 failed        no unknown output
+Well taps, top GDS read flat      5,582 of 5,582 wells       every well tapped
+Hop utilization                   48.93% (missed)            46%
+Channels and bands                10.80 / 10.26 um           12 um
+SLVT share                        hop 10.55%, top 10.21%     25%
+Flat setup, func, SS / FF         -16.6 / +214.8 ps          0
+Flat hold, func, SS / FF          +12.5 / -2.5 ps            0
+Flat hold at the hop boundary     +1.6 ps (FF)               0
+Flat setup, shift, SS             +2,733.9 ps                0
+Insertion, corner pin to regs     754.3 ps (missed)          600 ps
+Skew, partitions and turnarounds  190.2 ps (missed)          100 ps
+Trunk leaves at the hop pins      11.1 ps                    15 ps
+Clock-buffer IR, both levels      1.759% VDD (missed)        1.6%
+================================  =========================  ==================
 
 - Trunk leaves pass: hops 0 and 1 at 435.8 and 436.2 ps, hops 2 to 7 at
   425.2 to 428.1 ps (22.0 ps apart before).

@@ -63,9 +63,9 @@ setup slack on the same database was -2.3 ps, on cluster inject inputs.
 3. Detailed route
 =================
 
-=========  ========
+=========  ==========
 Iteration  Markers
-=========  ========
+=========  ==========
 0          16,576
 1          4,305
 2          3,262
@@ -74,7 +74,7 @@ Iteration  Markers
 5 to 7     42, 32, 32
 8 to 10    13, 10, 10
 11 to 15   down to 7
-=========  ========
+=========  ==========
 
 The seven markers left (``route_drc.rpt``) are M3 spacing to VSS or VDD: five
 beside the via stacks of the end M7 straps (x = 36.4 and 709.9 um), on four
@@ -92,24 +92,24 @@ in one session (``route_timing.rpt``)::
 4. Project checks (``make checks``)
 ===================================
 
-==============================  =====================  ==================
-Check                           Result                 Limit
-==============================  =====================  ==================
-Scan shift, every chain         22 passed, 0 failed    no mismatch
-BIST on all 16 SRAMs            95 passed, 0 failed    every SRAM passes
-Four-state after reset          31 passed, 0 failed    no unknown output
-Well taps, top GDS read flat    5,582 of 5,582 wells   every well tapped
-Hop utilization                 48.93% (missed)        46%
-Channels and bands              10.80 / 10.26 um       12 um
-SLVT share                      hop 10.55%, top 1.45%  25%
-Flat setup, func, SS / FF       -65.4 / +190.5 ps      0
-Flat hold, func, SS / FF        +21.8 / -4.5 ps        0
-Flat setup, shift, SS / FF      +2,734.1 / +2,834.2    0
-Insertion, corner pin to regs   744.8 ps (missed)      600 ps
-Skew, partitions and turnarounds  185.9 ps (missed)    100 ps
-Trunk leaves at the hop pins    18.6 ps (missed)       15 ps
-Clock-buffer IR, both levels    1.757% VDD (missed)    1.6%
-==============================  =====================  ==================
+================================  =====================  ==================
+Check                             Result                 Limit
+================================  =====================  ==================
+Scan shift, every chain           22 passed, 0 failed    no mismatch
+BIST on all 16 SRAMs              95 passed, 0 failed    every SRAM passes
+Four-state after reset            31 passed, 0 failed    no unknown output
+Well taps, top GDS read flat      5,582 of 5,582 wells   every well tapped
+Hop utilization                   48.93% (missed)        46%
+Channels and bands                10.80 / 10.26 um       12 um
+SLVT share                        hop 10.55%, top 1.45%  25%
+Flat setup, func, SS / FF         -65.4 / +190.5 ps      0
+Flat hold, func, SS / FF          +21.8 / -4.5 ps        0
+Flat setup, shift, SS / FF        +2,734.1 / +2,834.2    0
+Insertion, corner pin to regs     744.8 ps (missed)      600 ps
+Skew, partitions and turnarounds  185.9 ps (missed)      100 ps
+Trunk leaves at the hop pins      18.6 ps (missed)       15 ps
+Clock-buffer IR, both levels      1.757% VDD (missed)    1.6%
+================================  =====================  ==================
 
 - The scan outputs are now known after reset: the four-state check passes on
   the final netlists of both levels, where the third route had one miss.
@@ -168,19 +168,19 @@ before the ECO stage of section 6 existed) and ended::
   pins at SS are over 0.32 ns, up to 0.446 ns, on the turnarounds' QN to SI
   nets.
 
-==============================  =======================  ===============
-Figure (report.json)            Value                    Limit
-==============================  =======================  ===============
-Setup slack, func, SS           -30.6 ps                 0 or more
-Hold slack, func, FF            -4.5 ps (5 endpoints)    0 or more
-Clock slew at TT                200.2 ps (29 pins)       60 ps
-Router markers                  5                        0
+==============================  ========================  ===============
+Figure (report.json)            Value                     Limit
+==============================  ========================  ===============
+Setup slack, func, SS           -30.6 ps                  0 or more
+Hold slack, func, FF            -4.5 ps (5 endpoints)     0 or more
+Clock slew at TT                200.2 ps (29 pins)        60 ps
+Router markers                  5                         0
 DRC markers judged              0 (292 of 1,460 windows)  0
 Placed cells (top)              33,615
 Utilization                     76.3%
 Wire length                     437,048 um
 Power at SS, virus              276.6 mW
-==============================  =======================  ===============
+==============================  ========================  ===============
 
 6. ECO stage
 ============

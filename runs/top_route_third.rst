@@ -43,19 +43,19 @@ buffers) and inserted 652 hold buffers. On global-route parasitics
 Markers after each iteration (``route.log`` and the router's
 ``route_drc.rpt-N.rpt``):
 
-=========  ========  ==================================================
-Iteration  Markers   Largest kinds
-=========  ========  ==================================================
+=========  ==========  ======================================================
+Iteration  Markers     Largest kinds
+=========  ==========  ======================================================
 0          17,132
-1          3,867     M3 short 1,262, V5 cut spacing 991, V3 cut spacing 280
-2          2,989     M3 short 1,130, V5 cut spacing 710, M3 spacing 273
-3          221       M3 spacing 87, M3 short 60, M2 recheck 33
-4          82        M3 spacing 45, M2 recheck 14, M3 short 12
+1          3,867       M3 short 1,262, V5 cut spacing 991, V3 cut spacing 280
+2          2,989       M3 short 1,130, V5 cut spacing 710, M3 spacing 273
+3          221         M3 spacing 87, M3 short 60, M2 recheck 33
+4          82          M3 spacing 45, M2 recheck 14, M3 short 12
 5 to 7     47, 42, 42  M3 spacing 31, M3 short 10
-8          22        M3 spacing 11, M2 recheck 6
-9, 10      15, 15    M3 spacing 8
-11, 12     9, 9      M3 spacing 9
-=========  ========  ==================================================
+8          22          M3 spacing 11, M2 recheck 6
+9, 10      15, 15      M3 spacing 8
+11, 12     9, 9        M3 spacing 9
+=========  ==========  ======================================================
 
 No M5 rectangle-only marker appeared in any iteration, so routing the trunk
 at default width on M5 removed the markers that stalled the second route.
@@ -85,24 +85,24 @@ hops' views (``route_timing.rpt``)::
 4. Project checks (``make checks``)
 ===================================
 
-==============================  =====================  ==================
-Check                           Result                 Limit
-==============================  =====================  ==================
-Scan shift, every chain         22 passed, 0 failed    no mismatch
-BIST on all 16 SRAMs            95 passed, 0 failed    every SRAM passes
-Four-state after reset          30 passed, 1 failed    no unknown output
-Hop utilization                 48.93% (missed)        46%
-Channels and south band         10.26 um               12 um
-SLVT share                      hop 10.55%, top 1.80%  25%
-Flat setup, func, SS / FF       +67.5 / +253.5 ps      0
-Flat hold, func, SS / FF        +15.9 / -16.6 ps       0
-Flat setup, shift, SS / FF      +2,715.6 / +2,827.6    0
-Flat hold, shift, SS / FF       +15.9 / -16.6 ps       0
-Insertion, corner pin to regs   712.5 ps (missed)      600 ps
-Skew, partitions and turnarounds  207.7 ps (missed)    100 ps
-Trunk leaves at the hop pins    9.3 ps                 15 ps
-Clock-buffer IR, both levels    did not run            1.6%
-==============================  =====================  ==================
+================================  =====================  ==================
+Check                             Result                 Limit
+================================  =====================  ==================
+Scan shift, every chain           22 passed, 0 failed    no mismatch
+BIST on all 16 SRAMs              95 passed, 0 failed    every SRAM passes
+Four-state after reset            30 passed, 1 failed    no unknown output
+Hop utilization                   48.93% (missed)        46%
+Channels and south band           10.26 um               12 um
+SLVT share                        hop 10.55%, top 1.80%  25%
+Flat setup, func, SS / FF         +67.5 / +253.5 ps      0
+Flat hold, func, SS / FF          +15.9 / -16.6 ps       0
+Flat setup, shift, SS / FF        +2,715.6 / +2,827.6    0
+Flat hold, shift, SS / FF         +15.9 / -16.6 ps       0
+Insertion, corner pin to regs     712.5 ps (missed)      600 ps
+Skew, partitions and turnarounds  207.7 ps (missed)      100 ps
+Trunk leaves at the hop pins      9.3 ps                 15 ps
+Clock-buffer IR, both levels      did not run            1.6%
+================================  =====================  ==================
 
 - The four-state miss is ``scan_out`` of the top, unknown in 3,827 samples
   from 15 ns on: in the routed netlist each scan output is driven by the last
@@ -138,23 +138,23 @@ The first whole run (44 minutes, eight jobs) ended::
 Every other miss is listed in ``signoff/pending`` with its figure, and the
 run was repeated with ``--record`` to write the top's row (section 6).
 
-==============================  =======================  ===============
-Figure (report.json)            Value                    Limit
-==============================  =======================  ===============
-Setup slack, func, SS           +78.2 ps                 0 or more
-Hold slack, func, SS / TT / FF  +16.0 / +4.5 / -12.6 ps  0 or more
-Setup slack, shift, SS          +2,715.6 ps              0 or more
+==============================  =========================  ===============
+Figure (report.json)            Value                      Limit
+==============================  =========================  ===============
+Setup slack, func, SS           +78.2 ps                   0 or more
+Hold slack, func, SS / TT / FF  +16.0 / +4.5 / -12.6 ps    0 or more
+Setup slack, shift, SS          +2,715.6 ps                0 or more
 Hold endpoints missed at FF     1,347 of 24,011
 Clock latency at SS             609.7 ps
 Clock skew                      128.9 ps
-Clock slew at TT                95.2 ps                  60 ps
-Static IR drop, worst rail      1.96% (12.4 mV)          1.6%
-Power at SS, virus              275.0 mW (267.0 in SRAMs and hops)
-Router markers                  9                        0
+Clock slew at TT                95.2 ps                    60 ps
+Static IR drop, worst rail      1.96% (12.4 mV)            1.6%
+Power at SS, virus              275.0 mW (267.0 in SRAMs   and hops)
+Router markers                  9                          0
 DRC markers judged              85 (292 of 1,460 windows)  0
 Placed cells (top)              26,954
 Cells of all levels             165,360
-==============================  =======================  ===============
+==============================  =========================  ===============
 
 What fails, and the cause as far as it was traced:
 
