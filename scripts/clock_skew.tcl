@@ -43,6 +43,29 @@ check skew.all {
     [format "late %.1f at %s, early %.1f at %s" $latest $latest_pin $earliest $earliest_pin]
 }
 
+# Skew over the hops' registers alone, which judges a hop tree apart from the
+# top's own trees (FLAT_HOP_NETLIST and FLAT_HOP_VIEWS name the hop). A note,
+# not a check: the limit holds over every ring register.
+if {[info exists arrivals]} {
+  set hop_latest  ""
+  set hop_earliest ""
+  foreach arrival $arrivals {
+    lassign $arrival pin partition late early
+    if {$partition ni $hops} continue
+    if {$hop_latest eq "" || $late > [lindex $hop_latest 1]} {
+      set hop_latest [list $pin $late]
+    }
+    if {$hop_earliest eq "" || $early < [lindex $hop_earliest 1]} {
+      set hop_earliest [list $pin $early]
+    }
+  }
+  if {$hop_latest ne ""} {
+    note skew.hops [format "%.1f ps (late %.1f at %s, early %.1f at %s)" \
+      [expr {[lindex $hop_latest 1] - [lindex $hop_earliest 1]}] \
+      [lindex $hop_latest 1] [lindex $hop_latest 0] [lindex $hop_earliest 1] [lindex $hop_earliest 0]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Spread inside each partition
 # ----------------------------------------------------------------------------
