@@ -6,28 +6,29 @@ Each row is one run that decided something, with its record. WNS, TNS and
 hold are at the slow corner (hold at the fast corner once the tree is built),
 in the functional mode.
 
-================  ========  ==========  ========  ======  ==========  ========  ======  =============
-Run               Level     Stage       WNS (ps)  TNS     Hold (ps)   Overflow  DRC     Area (um2)
-================  ========  ==========  ========  ======  ==========  ========  ======  =============
-first_synthesis   nxr_hop   synthesis   n/a       n/a     n/a         n/a       n/a     3,423 (cells)
-hop_place         nxr_hop   placement   0         0       -20.7       n/a       n/a     13,007 (die)
-hop_cts           nxr_hop   clock tree  0         0       +7.5 (FF)   n/a       n/a     13,007 (die)
-hop_route_first   nxr_hop   route       0         0       +5.9 (FF)   0         0       13,007 (die)
-top_place         nxr_ring  placement   0         0       -2.9        n/a       n/a     143,795 (die)
-hop_signoff       nxr_hop   sign-off    0         0       +5.5 (FF)   0         0       13,007 (die)
-top_cts           nxr_ring  clock tree  0         0       +5.8 (FF)   n/a       n/a     143,794 (die)
-top_route_first   nxr_ring  route       n/a       n/a     n/a         0         43,379  143,794 (die)
-top_route_second  nxr_ring  route       +27.7     0       +8.0 (FF)   0         130     143,794 (die)
-hop_rebuild       nxr_hop   sign-off    0         0       +1.7 (FF)   0         0       13,007 (die)
-top_route_third   nxr_ring  sign-off    0         0       -12.6 (FF)  0         9       143,794 (die)
-top_route_fourth  nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)   0         5       143,794 (die)
-top_eco           nxr_ring  sign-off    +0.2      0       -8.3 (FF)   0         1       143,794 (die)
-top_eco_round2    nxr_ring  sign-off    +0.25     0       +5.3 (FF)   0         2       143,794 (die)
-top_eco_round3    nxr_ring  sign-off    +9.5      0       +5.2 (FF)   0         0       143,794 (die)
-hop_tree          nxr_hop   sign-off    0         0       +1.1 (FF)   0         0       13,959 (die)
-top_trunk         nxr_ring  sign-off    +4.0      0       -1.3 (FF)   0         1       152,738 (die)
-top_trunk_m6      nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0         0       152,738 (die)
-================  ========  ==========  ========  ======  ==========  ========  ======  =============
+===================  ========  ==========  ========  ======  ==========  ========  ======  =============
+Run                  Level     Stage       WNS (ps)  TNS     Hold (ps)   Overflow  DRC     Area (um2)
+===================  ========  ==========  ========  ======  ==========  ========  ======  =============
+first_synthesis      nxr_hop   synthesis   n/a       n/a     n/a         n/a       n/a     3,423 (cells)
+hop_place            nxr_hop   placement   0         0       -20.7       n/a       n/a     13,007 (die)
+hop_cts              nxr_hop   clock tree  0         0       +7.5 (FF)   n/a       n/a     13,007 (die)
+hop_route_first      nxr_hop   route       0         0       +5.9 (FF)   0         0       13,007 (die)
+top_place            nxr_ring  placement   0         0       -2.9        n/a       n/a     143,795 (die)
+hop_signoff          nxr_hop   sign-off    0         0       +5.5 (FF)   0         0       13,007 (die)
+top_cts              nxr_ring  clock tree  0         0       +5.8 (FF)   n/a       n/a     143,794 (die)
+top_route_first      nxr_ring  route       n/a       n/a     n/a         0         43,379  143,794 (die)
+top_route_second     nxr_ring  route       +27.7     0       +8.0 (FF)   0         130     143,794 (die)
+hop_rebuild          nxr_hop   sign-off    0         0       +1.7 (FF)   0         0       13,007 (die)
+top_route_third      nxr_ring  sign-off    0         0       -12.6 (FF)  0         9       143,794 (die)
+top_route_fourth     nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)   0         5       143,794 (die)
+top_eco              nxr_ring  sign-off    +0.2      0       -8.3 (FF)   0         1       143,794 (die)
+top_eco_round2       nxr_ring  sign-off    +0.25     0       +5.3 (FF)   0         2       143,794 (die)
+top_eco_round3       nxr_ring  sign-off    +9.5      0       +5.2 (FF)   0         0       143,794 (die)
+hop_tree             nxr_hop   sign-off    0         0       +1.1 (FF)   0         0       13,959 (die)
+top_trunk            nxr_ring  sign-off    +4.0      0       -1.3 (FF)   0         1       152,738 (die)
+top_trunk_m6         nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0         0       152,738 (die)
+clock_balance_trial  nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0         0       13,959 (die)
+===================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
 database was not kept; the second, with the fixed stage, routed and filled
@@ -96,3 +97,13 @@ hops' clock pins came 85 to 90 ps earlier, and the ring insertion delay
 fell to 560.4 ps, within its limit. A fourth ECO round mended the slew that
 the third round's reroute left on one scan net, and sign-off ended OPEN
 with only the well check's tool row open (run record "trunk on M6").
+
+A trial on the branch ``next``, apart from the hand-off, rebuilt the hop's
+tree from the tree stage with the SRAMs clocked beside a leaf, the gated
+registers cut into compact leaves and every leaf padded to a common target
+on the placement estimate; in the hand-off's top its registers spread over
+35.5 ps (58.9) and the hops' registers alone skew 110.5 ps (127.7). Its
+sign-off fails on scan-enable slew (0.330 ns) and on the record's power. A
+clock round that moves the west turnaround's gate feeds ahead of their tap
+halved that turnaround's spread. The top was not rebuilt on the trial's hop
+(run record "clock balancing trial").
