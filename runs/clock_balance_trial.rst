@@ -218,7 +218,11 @@ affected.
 - The hop needs its leaves balanced on the routed extraction, where the
   placement estimate's error (4.6 ps standard deviation, 21 to 26 ps on
   u_inject's leaves) no longer counts, and its scan-enable slew in
-  ``u_drop`` mended, before it can be handed off.
+  ``u_drop`` mended, before it can be handed off. Repairing slew 10%
+  inside the limit on the global route (``repair_design -slew_margin 10``,
+  commit 5ed600a, reverted in 43c2463) found nothing to repair there and
+  left the routed hop as it was: those pins are within 0.288 ns on the
+  global route, so the repair has to be made on the extraction.
 - The top's clock round balances in steps of one BUFx4 (25 ps), so each
   tap's leaves keep up to half a step each way; it needs the hop's finer
   pads, and the control pipeline's leaves need to be looked at tap by tap.
