@@ -28,6 +28,7 @@ hop_tree             nxr_hop   sign-off    0         0       +1.1 (FF)   0      
 top_trunk            nxr_ring  sign-off    +4.0      0       -1.3 (FF)   0         1       152,738 (die)
 top_trunk_m6         nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0         0       152,738 (die)
 clock_balance_trial  nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0         0       13,959 (die)
+hop_leaf_flavours    nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0         0       13,959 (die)
 ===================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -107,3 +108,14 @@ sign-off fails on scan-enable slew (0.330 ns) and on the record's power. A
 clock round that moves the west turnaround's gate feeds ahead of their tap
 halved that turnaround's spread. The top was not rebuilt on the trial's hop
 (run record "clock balancing trial").
+
+A second trial on the same branch added an ECO stage to the hop: on the
+routed extraction, late padded leaves lose their pads, slow load pins get a
+buffer of their own, and every leaf and its nearest pad take the flavour
+nearest a common target before hold is repaired. The hop's registers then
+spread over 10.6 ps at SS, its sign-off fails only the record (cell area
+and power differ from the hand-off's), and in the hand-off's top the hops'
+registers alone skew 91.8 ps. The top's target now takes the hop's late
+arrivals with the late derate, each top ECO round sets its leaves' flavours,
+and a rebuild of the top on this hop was started on the branch (run record
+"hop leaf flavours").
