@@ -24,7 +24,7 @@ What ran:
 - Hop: the route stage and everything after it (``make hop-views hop-gds
   hop-picture``, eight threads) from the tree stage's database of the run
   record "clock balancing trial" (e8224b4): route 31 minutes, the two ECO
-  sessions 11 and 17 minutes. Then ``signoff run signoff/nxr_hop.toml -j 8``
+  sessions 11 and 15 minutes. Then ``signoff run signoff/nxr_hop.toml -j 8``
   on a clone of the branch, 8 minutes.
 - Skew in the top: ``scripts/clock_skew.tcl`` on the routed top of the run
   record "trunk on M6" with this hop's netlist and views in place of the
@@ -202,4 +202,80 @@ derate. Global route left no overflow; its repair ended at -10.2 ps setup
 (TNS -825.4 ps) and +8.5 ps hold at FF, against -12.1 ps (TNS -1,609.7 ps)
 and +9.8 ps in the hand-off's build.
 
-RESULTS
+Route (12 threads, 61 minutes) left 4 markers, which the ECO rounds take up,
+with setup +4.9 ps at SS and hold -4.2 ps at FF on its extraction. On that
+extraction the top's leaves came after their targets nearly everywhere
+(``eco.log``, the flavour pass's "before"):
+
+=====  ======  ===============  ===============
+Tap    Leaves  Before           After flavours
+=====  ======  ===============  ===============
+0      117     -2.5 to +77.8    -2.5 to +73.8
+1      56      +2.3 to +38.5    +0.1 to +34.2
+2      46      -0.1 to +17.8    -0.1 to +17.8
+3      41      +11.3 to +22.3   +11.3 to +22.3
+4      23      +9.4 to +19.4    +7.5 to +15.0
+5      36      +1.6 to +8.2     +1.6 to +8.2
+6      18      -1.3 to +26.8    -1.8 to +21.5
+7      64      -17.8 to +53.4   -2.5 to +49.2
+=====  ======  ===============  ===============
+
+All in ps. The flavour pass changed 141 of 401 leaves, nearly all to SLVT;
+a leaf that is SLVT already cannot be made faster, so the late taps stayed
+late. The first ECO round's repair ended at setup -0.3 ps and hold +4.3 ps
+at FF on the route's extraction with its new cells unextracted
+(``eco/eco_repaired_timing.rpt``); its route stopped on a pin without an
+access point (DRT-1231 at ``u_tap.status_fail[12]``'s SE pin) and was run
+again with that pin's neighbourhood freed, as ``flow/nxr_ring/flow.mk``
+provides.
+
+The first round's routed extraction (``eco/route_timing.rpt``): setup
+-0.8 ps at SS, hold -10.0 ps at FF (one endpoint), one M3 spacing marker
+between ``net9455`` and a VSS landing at (730.69, 117.20), 30,611 top cells
+(3.6% SLVT). The rebuild was stopped in its clock round, once that round's
+repair had written ``clock/eco/repaired.odb`` and as its route began, to end
+the session's runs; the build folder keeps every stage's database for the
+next run to go on from.
+
+7. Clock round changes
+======================
+
+The clock round could only take out a late leaf's own balance buffers, and
+taps 1 to 4 had no such buffers: their lateness comes from the tree stage's
+delay buffers in front of the tap, five a tap where the hand-off had three.
+Commit 328a6eb on the branch:
+
+- A tap whose median leaf is late loses some of the tree stage's delay
+  buffers in front of it, nearest the tap first. The last one after the
+  trunk stays: removing tap 0's single delay buffer put the tap on the
+  trunk's own net, and incremental global route then stopped with
+  GRT-0228 (an edge's usage below zero, 65441 of 3300). Trials of the
+  round on the route's extraction (two or three threads, about five
+  minutes each) located it: the round passed with no tap removal and with
+  removal on tap 3 alone, and failed with removal on tap 0 alone; destroying
+  the emptied net only after global route, moving the loads in
+  ``remove_chain``'s order, and moving the gate feeds after the removal did
+  not help.
+- The gate feeds of a late tap move ahead once the tap's delay buffers are
+  settled.
+- Leaves and taps are balanced to the middle of the next round's flavour
+  reach (0 to +14 ps for an SLVT leaf): an early leaf gets buffers only
+  beyond 19.5 ps, a late leaf or tap loses one from 5.5 ps.
+
+In the rebuild, on the first ECO round's extraction (``clock.log``), the
+round took one delay buffer from taps 1, 2, 3, 4 and 7, moved tap 0's two
+gate feeds ahead of it (26.6 ps), took 79 of tap 0's leaf buffers and 7
+elsewhere out, and added 23 leaf buffers (103 buffers with its repair,
+1,425 nets to reroute). Its route was stopped at its start (section 6).
+
+8. What is left
+===============
+
+- The top's clock round, on the first ECO round's database, and the two
+  ECO rounds after it, then the GDS, views, sign-off and the project
+  checks; then the branch can be merged with its records (the hop's record
+  row is rewritten then).
+- The tree stage's estimate is early on the routed top by some 10 to
+  20 ps at taps 1 to 4; the clock round now takes that up.
+- The clock-buffer IR drop summed over both levels (1.632% in the
+  hand-off) and the well tool row are as in the run record "trunk on M6".
