@@ -74,7 +74,7 @@ HOP_SOURCES_place = $(HOP_SCRIPTS)/hop_place.tcl $(HOP_SCRIPTS)/hop_scan_stitch.
 $(HOP_BUILD)/place.odb: $(HOP_BUILD)/pdn.odb $(HOP_BUILD)/stamps/place.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/place.log $(HOP_SCRIPTS)/hop_place.tcl
 
-HOP_SOURCES_cts = $(HOP_SCRIPTS)/hop_cts.tcl $(HOP_COMMON) $(HOP_SDC)
+HOP_SOURCES_cts = $(HOP_SCRIPTS)/hop_cts.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
 $(HOP_BUILD)/cts.odb: $(HOP_BUILD)/place.odb $(HOP_BUILD)/stamps/cts.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/cts.log $(HOP_SCRIPTS)/hop_cts.tcl
 

@@ -216,6 +216,35 @@ $gate_root setPlacementStatus PLACED
 set driver_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set leaf_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sinks_per_leaf 16
+set far_limit      [expr {20 * [$block getDbUnitsPerMicron]}]
+
+# Index of the sink of group (x y iterm triples) that lies more than limit
+# from the middle of the others and more than three times their median
+# distance from it, the farthest such, or -1
+proc far_sink {group limit} {
+  set worst -1
+  set worst_distance 0
+  for {set i 0} {$i < [llength $group]} {incr i} {
+    set others [lreplace $group $i $i]
+    set cx 0.0
+    set cy 0.0
+    foreach sink $others {
+      set cx [expr {$cx + [lindex $sink 0] / double([llength $others])}]
+      set cy [expr {$cy + [lindex $sink 1] / double([llength $others])}]
+    }
+    set distances [lsort -real [lmap sink $others {
+      expr {abs([lindex $sink 0] - $cx) + abs([lindex $sink 1] - $cy)}
+    }]]
+    set median [lindex $distances [expr {[llength $distances] / 2}]]
+    lassign [lindex $group $i] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance > $limit && $distance > 3 * $median && $distance > $worst_distance} {
+      set worst $i
+      set worst_distance $distance
+    }
+  }
+  return $worst
+}
 
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -259,6 +288,30 @@ foreach gate [$block getInsts] {
     set last  [expr {($i + 1) * [llength $sinks] / $count - 1}]
     lappend groups [lrange $sinks $first $last]
   }
+
+  # A register placed away from the rest of its group gets a leaf of its
+  # own: in the first run of leaf balancing, one of u_drop's lane 4 registers
+  # lay far from its leaf's other 15 and came 10 ps after them at SS on the
+  # routed hop, with 71 ps of slew. A sink is split off when it lies more
+  # than 20 um from the middle of the others and more than three times as far
+  # as their median, at most two a group. The leaf balancing below pads its
+  # leaf to the others.
+  set split {}
+  foreach group $groups {
+    set far_sinks {}
+    while {[llength $group] > 2 && [llength $far_sinks] < 2} {
+      set worst [far_sink $group $far_limit]
+      if {$worst < 0} break
+      lappend far_sinks [lindex $group $worst]
+      set group [lreplace $group $worst $worst]
+    }
+    lappend split $group
+    foreach sink $far_sinks {
+      lappend split [list $sink]
+      puts [format "cts: %s has a leaf of its own" [[[lindex $sink 2] getInst] getName]]
+    }
+  }
+  set groups $split
 
   set name   [string map {. _ \\ {} [ _ ] _} [$gate getName]]
   set driver [odb::dbInst_create $block $driver_master clkgate_driver_$name]
@@ -315,7 +368,10 @@ $pin_buffer setPlacementStatus PLACED
 # ----------------------------------------------------------------------------
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
 # the same net as the nearest leaf of the ungated tree, so the SRAM is clocked
-# with the registers on that leaf.
+# with the registers on that leaf. A leaf is a buffer whose net reaches
+# registers and no further buffer: the builder also hangs a few registers on
+# the nets of its third level, and an SRAM hung beside such a buffer was
+# clocked a level early, some 40 ps ahead of the registers at SS.
 proc ungated {net root_net} {
   while {$net ne $root_net} {
     set driver ""
@@ -335,13 +391,19 @@ proc ungated {net root_net} {
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
+  set registers 0
+  set buffers   0
   foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      if {[ungated $net $root_net]} {
-        lappend leaves $net
-      }
-      break
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr registers
+    } elseif {[string match BUF* $master]} {
+      incr buffers
     }
+  }
+  if {$registers && !$buffers && [ungated $net $root_net]} {
+    lappend leaves $net
   }
 }
 
@@ -375,6 +437,64 @@ foreach {sram old_net} $srams {
   puts [format "cts: %s clocked beside %s, %.1f um away" \
     [$sram getName] [$nearest getName] [expr {$best / 1000.0}]]
 }
+# ----------------------------------------------------------------------------
+# Leaf balancing
+# ----------------------------------------------------------------------------
+# Built as above, the registers spread over 37 ps at SS on the routed hop, the
+# SRAMs aside (run record "hop tree rebuild"), against the plan's 25: the
+# leaves are reached between about 178 and 204 ps, while the registers of one
+# leaf lie within 2 ps of each other (median). So each leaf is measured on the
+# placement estimate against a target arrival and given the pads or the size
+# that bring it nearest (hop_clock_balance.tcl); the route stage balances
+# again on the global route. A register that the builder hung on a net of
+# buffers is first moved to the nearest leaf.
+set_propagated_clock [all_clocks]
+
+source [file dirname [info script]]/hop_clock_balance.tcl
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* $master]} {
+      incr buffers
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  set leaves [clock_leaves $block]
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach leaf $leaves {
+      if {![ungated [[$leaf findITerm Y] getNet] $root_net]} continue
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best    $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "no leaf for [[$iterm getInst] getName], which hangs on [$net getName]"
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [[[$nearest findITerm Y] getNet] getName] [expr {$best / 1000.0}]]
+    incr moved
+  }
+}
+puts "cts: $moved registers moved from buffer nets to leaves"
+
+set leaves [clock_leaves $block]
+balance_leaves $block $leaves placement early_late
+
 global_connect
 detailed_placement
 

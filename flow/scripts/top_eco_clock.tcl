@@ -218,8 +218,57 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
     dict set deviations $leaf [expr {[mean_arrival $pins] - $target}]
   }
   set sorted [lsort -real [dict values $deviations]]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
   set before_range [format "%.1f to %.1f" [lindex $sorted 0] [lindex $sorted end]]
+
+  # Gate feeds ahead of the tap. The tree stage hangs the repeater chains of
+  # the gate groups far from a tap on the tap buffer. Routed, the west
+  # turnaround's gated registers came 540 to 560 ps at SS against the
+  # ungated ones' 484 in the sign-off of the run record "trunk on M6", where
+  # the tree stage had estimated them a little early, so that no balance
+  # buffer was left to take out. A chain whose leaves are late by more than
+  # half the tap buffer's delay moves to the tap's input, which takes that
+  # delay off them; its leaves are then balanced with the others. The tap of
+  # hop 7 hangs on the root's net already.
+  set gain [expr {[get_property [get_pins trunk_tap_$hop/Y] arrival_max_rise] -
+                  [get_property [get_pins trunk_tap_$hop/A] arrival_max_rise]}]
+  set tap_input [[$tap findITerm A] getNet]
+  set ahead {}
+  set moved_chains 0
+  if {$hop != 7} {
+    set chains {}
+    foreach iterm [$tap_net getITerms] {
+      if {![$iterm isOutputSignal] && [string match clkgate_feed_* [[$iterm getInst] getName]]} {
+        lappend chains $iterm
+      }
+    }
+    foreach iterm $chains {
+      set chain_leaves [dict keys [tap_leaves [list [[[$iterm getInst] findITerm Y] getNet]]]]
+      if {![llength $chain_leaves]} continue
+      set total 0.0
+      foreach leaf $chain_leaves {
+        set total [expr {$total + [dict get $deviations $leaf]}]
+      }
+      if {$total / [llength $chain_leaves] <= $gain / 2.0} continue
+      set held [$tap_input isDoNotTouch]
+      $tap_input setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $tap_input
+      $tap_input setDoNotTouch $held
+      foreach leaf $chain_leaves {
+        dict set deviations $leaf [expr {[dict get $deviations $leaf] - $gain}]
+        lappend ahead $leaf
+      }
+      incr moved_chains
+    }
+  }
+  set own_sorted {}
+  dict for {leaf deviation} $deviations {
+    if {$leaf ni $ahead} {
+      lappend own_sorted $deviation
+    }
+  }
+  set own_sorted [lsort -real $own_sorted]
+  set median [lindex $own_sorted [expr {[llength $own_sorted] / 2}]]
 
   # The whole tap, when its median leaf is more than one buffer early
   set tap_steps 0
@@ -236,7 +285,9 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
   set leaf_removed 0
   dict for {leaf deviation} $deviations {
     if {![string match BUF* [[$leaf getMaster] getName]]} continue
-    set deviation [expr {$deviation + $shift}]
+    if {$leaf ni $ahead} {
+      set deviation [expr {$deviation + $shift}]
+    }
     if {$deviation < -$step_delay / 2.0} {
       set steps [expr {min(6, int(round(-$deviation / $step_delay)))}]
       if {$steps > 0} {
@@ -250,8 +301,8 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
       incr leaf_removed [remove_chain $leaf [expr {int(round($deviation / $step_delay))}]]
     }
   }
-  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d tap buffers, %d leaf buffers added, %d removed" \
-    $hop $target [dict size $leaves] $before_range $median $tap_steps $leaf_added $leaf_removed]
+  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers, %d leaf buffers added, %d removed" \
+    $hop $target [dict size $leaves] $before_range $median $moved_chains $gain $tap_steps $leaf_added $leaf_removed]
 }
 foreach line $report_lines {
   puts $line
