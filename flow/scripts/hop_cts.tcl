@@ -218,6 +218,26 @@ set leaf_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sinks_per_leaf 16
 set far_limit      [expr {20 * [$block getDbUnitsPerMicron]}]
 
+# Groups of at most size sinks (x y iterm triples), cut in halves across the
+# longer side of each group's spread until they are small enough. A single
+# cut along the longer side of the whole spread, as first written, grouped
+# one of u_inject's lane 2 registers 62 um south of the other 13 of its leaf,
+# which lay side by side in x: its clock pin had 66 ps of slew at TT against
+# 60 in the sign-off of the leaf balancing trial.
+proc bisect_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks  [lsort -real -index [expr {$height >= $width ? 1 : 0}] $sinks]
+  set half   [expr {[llength $sinks] / 2}]
+  return [concat [bisect_sinks [lrange $sinks 0 [expr {$half - 1}]] $size] \
+                 [bisect_sinks [lrange $sinks $half end] $size]]
+}
+
 # Index of the sink of group (x y iterm triples) that lies more than limit
 # from the middle of the others and more than three times their median
 # distance from it, the farthest such, or -1
@@ -276,18 +296,7 @@ foreach gate [$block getInsts] {
   foreach buffer $buffers { odb::dbInst_destroy $buffer }
   foreach net $nets { odb::dbNet_destroy $net }
 
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sinks  [lsort -real -index [expr {$height >= $width ? 1 : 0}] $sinks]
-  set count  [expr {max(2, round([llength $sinks] / double($sinks_per_leaf)))}]
-  set groups {}
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * [llength $sinks] / $count}]
-    set last  [expr {($i + 1) * [llength $sinks] / $count - 1}]
-    lappend groups [lrange $sinks $first $last]
-  }
+  set groups [bisect_sinks $sinks $sinks_per_leaf]
 
   # A register placed away from the rest of its group gets a leaf of its
   # own: in the first run of leaf balancing, one of u_drop's lane 4 registers
