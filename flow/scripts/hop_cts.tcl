@@ -218,24 +218,43 @@ set leaf_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sinks_per_leaf 16
 set far_limit      [expr {20 * [$block getDbUnitsPerMicron]}]
 
-# Groups of at most size sinks (x y iterm triples), cut in halves across the
-# longer side of each group's spread until they are small enough. A single
-# cut along the longer side of the whole spread, as first written, grouped
-# one of u_inject's lane 2 registers 62 um south of the other 13 of its leaf,
-# which lay side by side in x: its clock pin had 66 ps of slew at TT against
-# 60 in the sign-off of the leaf balancing trial.
-proc bisect_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Groups of at most size sinks (x y iterm triples) spanning at most limit,
+# cut across the middle of the longer side of each group's spread until they
+# are small enough. A single cut along the longer side of the whole spread,
+# as first written, grouped one of u_inject's lane 2 registers 62 um south of
+# the other 13 of its leaf, which lay side by side in x: its clock pin had
+# 66 ps of slew at TT against 60 in the sign-off of the leaf balancing
+# trial. Halving by count left it there too, with two others split off by
+# the rule below; cut at the middle, a far register ends in a group of its
+# own region.
+proc bisect_sinks {sinks size limit} {
   set xs [lmap sink $sinks { lindex $sink 0 }]
   set ys [lmap sink $sinks { lindex $sink 1 }]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sinks  [lsort -real -index [expr {$height >= $width ? 1 : 0}] $sinks]
-  set half   [expr {[llength $sinks] / 2}]
-  return [concat [bisect_sinks [lrange $sinks 0 [expr {$half - 1}]] $size] \
-                 [bisect_sinks [lrange $sinks $half end] $size]]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - $x0}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y0}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && max($width, $height) <= $limit)} {
+    return [list $sinks]
+  }
+  set axis   [expr {$height >= $width ? 1 : 0}]
+  set middle [expr {$axis ? $y0 + $height / 2.0 : $x0 + $width / 2.0}]
+  set low  {}
+  set high {}
+  foreach sink $sinks {
+    if {[lindex $sink $axis] <= $middle} {
+      lappend low $sink
+    } else {
+      lappend high $sink
+    }
+  }
+  if {![llength $low] || ![llength $high]} {
+    set sinks [lsort -real -index $axis $sinks]
+    set half  [expr {[llength $sinks] / 2}]
+    set low   [lrange $sinks 0 [expr {$half - 1}]]
+    set high  [lrange $sinks $half end]
+  }
+  return [concat [bisect_sinks $low $size $limit] [bisect_sinks $high $size $limit]]
 }
 
 # Index of the sink of group (x y iterm triples) that lies more than limit
@@ -296,7 +315,7 @@ foreach gate [$block getInsts] {
   foreach buffer $buffers { odb::dbInst_destroy $buffer }
   foreach net $nets { odb::dbNet_destroy $net }
 
-  set groups [bisect_sinks $sinks $sinks_per_leaf]
+  set groups [bisect_sinks $sinks $sinks_per_leaf $far_limit]
 
   # A register placed away from the rest of its group gets a leaf of its
   # own: in the first run of leaf balancing, one of u_drop's lane 4 registers
