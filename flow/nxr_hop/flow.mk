@@ -99,10 +99,14 @@ $(HOP_BUILD)/klayout.lyt: $(HOP_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(HOP_LEFS) --reference-dir $(HOP_BUILD)
 
-# The stamp reads the technology file, so that is made first.
+# The stamp reads the technology file, so that is made first. The DEF is
+# written by the route stage and has no recipe of its own, so make keeps the
+# date that it read before the route ran; the database is named as well, so
+# that a new route streams a new GDS (a rerun of the route stage alone once
+# left the GDS of the route before it).
 HOP_SOURCES_gds = $(HOP_BUILD)/klayout.lyt
 $(HOP_BUILD)/stamps/gds.sha: $(HOP_BUILD)/klayout.lyt
-$(HOP_BUILD)/final.gds: $(HOP_BUILD)/final.def $(HOP_BUILD)/stamps/gds.sha
+$(HOP_BUILD)/final.gds: $(HOP_BUILD)/final.def $(HOP_BUILD)/final.odb $(HOP_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
 	  -rd design_name=nxr_hop \
 	  -rd in_def=$(HOP_BUILD)/final.def \

@@ -199,9 +199,10 @@ $(TOP_LYT): $(TOP_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(dir $(TOP_FINAL))
 
-# The stamp reads the technology file, so that is made first.
+# The stamp reads the technology file, so that is made first. The DEF has no
+# recipe of its own, so the database is named as well (as in the hop's).
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_LYT)
-$(TOP_BUILD)/final.gds: $(TOP_FINAL).def $(HOP_BUILD)/final.gds $(TOP_BUILD)/stamps/gds.sha
+$(TOP_BUILD)/final.gds: $(TOP_FINAL).def $(TOP_FINAL).odb $(HOP_BUILD)/final.gds $(TOP_BUILD)/stamps/gds.sha
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
 	  -rd design_name=nxr_ring \
 	  -rd in_def=$(TOP_FINAL).def \
