@@ -38,10 +38,7 @@ report_timing $build/groute_timing.rpt
 # Scan enable is free and its own paths are cut, as after the tree, so that
 # the shift paths get hold repair too.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-# Slews are repaired to 10% inside their limit: on the tree of the clock
-# balancing trial, 11 scan-enable pins of u_drop's lanes 4 and 5 passed on
-# the global route and reached 0.330 ns against 0.32 at SS once routed.
-repair_design -slew_margin 10
+repair_design
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
