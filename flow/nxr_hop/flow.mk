@@ -39,14 +39,15 @@ $(HOP_BUILD)/stamps/%.sha: hop-stamp-always
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: hop-synth hop-floorplan hop-scan hop-pdn hop-place hop-cts hop-route hop-gds hop-views hop-picture
+.PHONY: hop-synth hop-floorplan hop-scan hop-pdn hop-place hop-cts hop-route hop-eco hop-gds hop-views hop-picture
 hop-synth:     $(HOP_BUILD)/synth.v
 hop-floorplan: $(HOP_BUILD)/floorplan.odb
 hop-scan:      $(HOP_BUILD)/scan.odb
 hop-pdn:       $(HOP_BUILD)/pdn.odb
 hop-place:     $(HOP_BUILD)/place.odb
 hop-cts:       $(HOP_BUILD)/cts.odb
-hop-route:     $(HOP_BUILD)/final.odb
+hop-route:     $(HOP_BUILD)/routed.odb
+hop-eco:       $(HOP_BUILD)/final.odb
 hop-gds:       $(HOP_BUILD)/final.gds
 hop-views:     $(HOP_VIEWS_DIR)/nxr_hop_slow.spef $(HOP_VIEWS_DIR)/nxr_hop_typical.spef $(HOP_VIEWS_DIR)/nxr_hop_fast.spef
 hop-picture:   $(HOP_BUILD)/hop.png
@@ -78,10 +79,17 @@ HOP_SOURCES_cts = $(HOP_SCRIPTS)/hop_cts.tcl $(HOP_SCRIPTS)/hop_clock_balance.tc
 $(HOP_BUILD)/cts.odb: $(HOP_BUILD)/place.odb $(HOP_BUILD)/stamps/cts.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/cts.log $(HOP_SCRIPTS)/hop_cts.tcl
 
-# The route stage writes the DEF beside the database.
-HOP_SOURCES_final = $(HOP_SCRIPTS)/hop_route.tcl $(HOP_COMMON) $(HOP_SDC)
-$(HOP_BUILD)/final.odb: $(HOP_BUILD)/cts.odb $(HOP_BUILD)/stamps/final.sha
+# The route stage writes the DEF and the SPEF beside the database.
+HOP_SOURCES_routed = $(HOP_SCRIPTS)/hop_route.tcl $(HOP_COMMON) $(HOP_SDC)
+$(HOP_BUILD)/routed.odb: $(HOP_BUILD)/cts.odb $(HOP_BUILD)/stamps/routed.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/route.log $(HOP_SCRIPTS)/hop_route.tcl
+
+# The ECO stage repairs the routed hop on its extraction and balances the
+# leaves of its tree there (hop_eco.tcl); it writes the DEF and the SPEF
+# beside the database that the views and the GDS read.
+HOP_SOURCES_final = $(HOP_SCRIPTS)/hop_eco.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
+$(HOP_BUILD)/final.odb: $(HOP_BUILD)/routed.odb $(HOP_BUILD)/stamps/final.sha
+	$(HOP_OPENROAD) -log $(HOP_BUILD)/eco.log $(HOP_SCRIPTS)/hop_eco.tcl
 
 $(HOP_BUILD)/final.def: $(HOP_BUILD)/final.odb
 

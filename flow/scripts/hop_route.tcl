@@ -105,17 +105,17 @@ check_macros
 report_stage $build/route.rpt
 
 # Extraction drops the router's patches, so the database and the DEF are
-# written first.
-write_db  $build/final.odb
-write_def $build/final.def
+# written first. The ECO stage (hop_eco.tcl) reads them and writes final.*.
+write_db  $build/routed.odb
+write_def $build/routed.def
 
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/routed.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/routed.spef
 }
 check_constraints
 report_timing $build/route_timing.rpt
