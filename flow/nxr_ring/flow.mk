@@ -24,7 +24,7 @@ TOP_SOURCES_place     = flow/scripts/top_place.tcl flow/scripts/top_scan_chains.
 TOP_SOURCES_cts       = flow/scripts/top_cts.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_groute    = flow/scripts/top_groute.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_final     = flow/scripts/top_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_eco       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_eco       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_gds       = $(TOP_LYT)
 TOP_SOURCES_picture   = flow/scripts/gds_picture.py
 TOP_SOURCES_views_SS  = flow/scripts/top_views.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc constraints/nxr_ring.shift.sdc
@@ -137,7 +137,7 @@ $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v 
 # The clock round balances the top's ring registers against the hops' on the
 # first round's extraction (top_eco_clock.tcl, into clock/eco/repaired.odb),
 # and top_eco_route.tcl routes it with clock/ as its build folder.
-TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_clock_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/clock/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/clock.sha
 	NXR_BUILD=$(TOP_BUILD)/clock NXR_ECO_SOURCE=$(TOP_BUILD)/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
@@ -152,7 +152,7 @@ $(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/
 # A third round of top_eco.tcl on the clock round's routed database mends the
 # setup, hold and router markers that the clock round leaves, with touchup/
 # as its build folder.
-TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_touchup_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/touchup/eco/repaired.odb: $(TOP_BUILD)/clock/eco/final.odb $(TOP_BUILD)/stamps/touchup.sha
 	NXR_BUILD=$(TOP_BUILD)/touchup NXR_ECO_SOURCE=$(TOP_BUILD)/clock/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
@@ -169,7 +169,7 @@ $(TOP_BUILD)/touchup/eco/final.def $(TOP_BUILD)/touchup/eco/final.spef $(TOP_BUI
 # the run record "trunk on M6" its reroute lengthened one scan net of the
 # west turnaround (_01323_, driven by an SDFHx1), whose slew at SS then
 # reached 0.344 ns against 0.32. Its outputs in finish/eco/ are the hand-off.
-TOP_SOURCES_finish       = flow/scripts/top_eco.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_finish       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_finish_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/finish/eco/repaired.odb: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/finish.sha
 	NXR_BUILD=$(TOP_BUILD)/finish NXR_ECO_SOURCE=$(TOP_BUILD)/touchup/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \

@@ -26,14 +26,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # ----------------------------------------------------------------------------
 # The top's own ring registers are clocked as late as the registers inside a
 # hop, so every crossing sees the skew of a crossing between two hops. The
-# target is the middle of the routed hop's latency at SS.
-set clock_report [open $hop_views/nxr_hop_slow_clock.rpt]
-set text [read $clock_report]
-close $clock_report
-if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $text -> hop_early hop_late]} {
-  error "no latency line in $hop_views/nxr_hop_slow_clock.rpt"
-}
-set hop_latency [expr {($hop_early + $hop_late) / 2.0}]
+# target is the middle of the routed hop's latency at SS, derated late
+# (hop_target_latency in top_setup.tcl).
+lassign [hop_target_latency] hop_early hop_late hop_latency
 puts [format "cts: hop latency %.1f to %.1f ps at SS, target %.1f ps" $hop_early $hop_late $hop_latency]
 
 # ----------------------------------------------------------------------------

@@ -23,6 +23,7 @@ set level   nxr_ring
 set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/top_clock_flavours.tcl
 
 # NXR_ECO_SOURCE names the routed database, SPEF and marker report that a
 # round repairs: the route stage's final by default, or an earlier round's
@@ -245,6 +246,18 @@ if {abs($west - $east) > 8.0} {
     [$early getName] [$slower getName] $west $east]
 }
 
+# ----------------------------------------------------------------------------
+# Leaf flavours
+# ----------------------------------------------------------------------------
+# Every buffer leaf of the taps and the balance buffer nearest it take the
+# flavour that brings the leaf nearest its tap's target on this extraction
+# (top_clock_flavours.tcl); the repair below then sees the new clock.
+lassign [hop_target_latency] hop_early hop_late hop_latency
+set flavour_lines [balance_flavours $block $hop_latency "eco flavours"]
+foreach line $flavour_lines {
+  puts $line
+}
+
 # The hold cells are freed after repair_design: freed before it, they became
 # repeaters on 144 scan nets, whose slew then reached 0.534 ns against 0.32
 # (run record "ECO stage"). Setup repair may then size the hold cells that
@@ -389,6 +402,9 @@ puts $report [format "%-22s %d" eco_touched_cells [llength $touched]]
 puts $report [format "%-22s %d" eco_moved_cells $moved]
 puts $report [format "%-22s %d" eco_rerouted_nets [llength $reroute]]
 puts $report [format "%-22s %d" eco_keepouts $keepouts]
+foreach line $flavour_lines {
+  puts $report $line
+}
 close $report
 report_timing $eco/eco_repaired_timing.rpt
 write_db $eco/repaired.odb

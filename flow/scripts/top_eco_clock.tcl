@@ -8,8 +8,9 @@
 # rebuild", tap 7's leaves came 49 to 95 ps before their target and tap 0's
 # 20 to 77 ps after it, while the taps between kept within 17 ps.
 #
-# The target of a tap is its hop's clock pin plus the hop tree's mean latency
-# at SS, as in the tree stage, both read late at SS. A tap whose median leaf
+# The target of a tap is its hop's clock pin plus the middle of the hop tree's
+# latency at SS, derated late, as in the tree stage (hop_target_latency in
+# top_setup.tcl). A tap whose median leaf
 # is more than one delay buffer early gets buffers in front of it. Then every
 # leaf more than half a buffer early gets buffers of its own in front of it,
 # and every leaf more than half a buffer late loses buffers of its own chain,
@@ -30,6 +31,7 @@ set level   nxr_ring
 set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
+source [file dirname [info script]]/top_clock_flavours.tcl
 
 set source [expr {[info exists ::env(NXR_ECO_SOURCE)] ? $::env(NXR_ECO_SOURCE) : "build/nxr_ring/eco/final"}]
 set eco $build/eco
@@ -51,52 +53,8 @@ report_timing $eco/eco_before_timing.rpt
 # ----------------------------------------------------------------------------
 # Hop latency and the taps' leaves
 # ----------------------------------------------------------------------------
-set clock_report [open $hop_views/nxr_hop_slow_clock.rpt]
-set text [read $clock_report]
-close $clock_report
-if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $text -> hop_early hop_late]} {
-  error "no latency line in $hop_views/nxr_hop_slow_clock.rpt"
-}
-set hop_latency [expr {($hop_early + $hop_late) / 2.0}]
-
-proc tap_leaves {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set driver ""
-    set pins   {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins "[$inst getName]/CLK"
-      }
-    }
-    if {[llength $pins] && $driver ne ""} {
-      dict lappend leaves $driver {*}$pins
-    }
-  }
-  return $leaves
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+lassign [hop_target_latency] hop_early hop_late hop_latency
+puts [format "eco clock: hop latency %.1f to %.1f ps at SS, target %.1f ps past the hop's clock pin" $hop_early $hop_late $hop_latency]
 
 # The pins of every signal and clock net before the round
 proc net_pins {net} {

@@ -36,3 +36,35 @@ proc bump_sites {} {
   }
   return $sites
 }
+
+# ----------------------------------------------------------------------------
+# Hop latency
+# ----------------------------------------------------------------------------
+# The middle of the routed hop's register latency at SS, as the hop's slow
+# view session reports it, scaled by the late derate of the top's functional
+# constraints. The views carry no derate, while the flat skew check derates
+# the hop's own cells and wires too: without the scale the top's ring
+# registers were balanced some 5% of the hop's latency early, and in the
+# sign-off of the run record "trunk on M6" the earliest early arrival of the
+# whole ring was a west turnaround register (419.9 ps, the hops' earliest
+# 429.2 ps). Returns the unscaled first and last latency and the target.
+proc hop_target_latency {} {
+  global hop_views root
+  set clock_report [open $hop_views/nxr_hop_slow_clock.rpt]
+  set text [read $clock_report]
+  close $clock_report
+  if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $text -> first last]} {
+    error "no latency line in $hop_views/nxr_hop_slow_clock.rpt"
+  }
+  set sdc [open $root/constraints/nxr_ring.func.sdc]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp -line {^set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)\s*$} $text -> cell_derate] ||
+      ![regexp -line {^set_timing_derate\s+-late\s+-net_delay\s+([0-9.]+)\s*$} $text -> net_derate]} {
+    error "no late cell and net derate in constraints/nxr_ring.func.sdc"
+  }
+  if {$cell_derate != $net_derate} {
+    error "the late cell derate ($cell_derate) and net derate ($net_derate) differ, so the hop's latency has no single scale"
+  }
+  return [list $first $last [expr {$cell_derate * ($first + $last) / 2.0}]]
+}
