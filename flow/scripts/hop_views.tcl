@@ -49,13 +49,22 @@ if {$role eq "slow"} {
   }
 }
 
-# Clock latency, skew and the worst clock pin slew of this corner
+# Clock latency, skew and the worst clock pin slew of this corner, and the
+# first and last late arrival at a register's clock pin, which the top's tree
+# stage and clock rounds take as the hop's latency (report_clock_latency's
+# first figure is an early one)
 set worst 0.0
+set first 1e9
+set last  -1e9
 foreach pin [all_registers -clock_pins] {
   set worst [expr {max($worst, [get_property $pin slew_max])}]
+  set arrival [get_property $pin arrival_max_rise]
+  set first [expr {min($first, $arrival)}]
+  set last  [expr {max($last, $arrival)}]
 }
 set report [open $views/nxr_hop_${role}_clock.rpt w]
 puts $report [format "%-22s %.1f ps" worst_clock_pin_slew $worst]
+puts $report [format "%-22s %.1f %.1f ps" late_clock_arrival $first $last]
 close $report
 tee -file $views/nxr_hop_${role}_clock.rpt -append -quiet {report_clock_latency -digits 1}
 tee -file $views/nxr_hop_${role}_clock.rpt -append -quiet {report_clock_skew -digits 1}

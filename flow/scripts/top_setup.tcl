@@ -40,21 +40,23 @@ proc bump_sites {} {
 # ----------------------------------------------------------------------------
 # Hop latency
 # ----------------------------------------------------------------------------
-# The middle of the routed hop's register latency at SS, as the hop's slow
-# view session reports it, scaled by the late derate of the top's functional
-# constraints. The views carry no derate, while the flat skew check derates
-# the hop's own cells and wires too: without the scale the top's ring
-# registers were balanced some 5% of the hop's latency early, and in the
-# sign-off of the run record "trunk on M6" the earliest early arrival of the
-# whole ring was a west turnaround register (419.9 ps, the hops' earliest
-# 429.2 ps). Returns the unscaled first and last latency and the target.
+# The middle of the routed hop's late register arrivals at SS, as the hop's
+# slow view session reports them, scaled by the late derate of the top's
+# functional constraints. The views carry no derate, while the flat skew
+# check derates the hop's own cells and wires too. The tree stage and the
+# clock round of the run record "trunk on M6" took the middle of
+# report_clock_latency's range, whose first figure is an early one, without
+# the scale: the top's ring registers were balanced early, and the earliest
+# early arrival of the whole ring was a west turnaround register (419.9 ps,
+# the hops' earliest 429.2 ps). Returns the hop's first and last late
+# arrival and the target.
 proc hop_target_latency {} {
   global hop_views root
   set clock_report [open $hop_views/nxr_hop_slow_clock.rpt]
   set text [read $clock_report]
   close $clock_report
-  if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $text -> first last]} {
-    error "no latency line in $hop_views/nxr_hop_slow_clock.rpt"
+  if {![regexp -line {^late_clock_arrival\s+([0-9.]+)\s+([0-9.]+)\s+ps\s*$} $text -> first last]} {
+    error "no late_clock_arrival line in $hop_views/nxr_hop_slow_clock.rpt"
   }
   set sdc [open $root/constraints/nxr_ring.func.sdc]
   set text [read $sdc]
