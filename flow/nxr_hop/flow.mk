@@ -85,11 +85,16 @@ $(HOP_BUILD)/routed.odb: $(HOP_BUILD)/cts.odb $(HOP_BUILD)/stamps/routed.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/route.log $(HOP_SCRIPTS)/hop_route.tcl
 
 # The ECO stage repairs the routed hop on its extraction and balances the
-# leaves of its tree there (hop_eco.tcl); it writes the DEF and the SPEF
-# beside the database that the views and the GDS read.
+# leaves of its tree there (hop_eco.tcl), in two rounds, each a session: the
+# first writes eco_1.*, the second the database, DEF and SPEF that the views
+# and the GDS read.
+HOP_SOURCES_eco_1 = $(HOP_SCRIPTS)/hop_eco.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
+$(HOP_BUILD)/eco_1.odb: $(HOP_BUILD)/routed.odb $(HOP_BUILD)/stamps/eco_1.sha
+	HOP_ECO_ROUND=1 $(HOP_OPENROAD) -log $(HOP_BUILD)/eco_1.log $(HOP_SCRIPTS)/hop_eco.tcl
+
 HOP_SOURCES_final = $(HOP_SCRIPTS)/hop_eco.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
-$(HOP_BUILD)/final.odb: $(HOP_BUILD)/routed.odb $(HOP_BUILD)/stamps/final.sha
-	$(HOP_OPENROAD) -log $(HOP_BUILD)/eco.log $(HOP_SCRIPTS)/hop_eco.tcl
+$(HOP_BUILD)/final.odb: $(HOP_BUILD)/eco_1.odb $(HOP_BUILD)/stamps/final.sha
+	HOP_ECO_ROUND=2 $(HOP_OPENROAD) -log $(HOP_BUILD)/eco_2.log $(HOP_SCRIPTS)/hop_eco.tcl
 
 $(HOP_BUILD)/final.def: $(HOP_BUILD)/final.odb
 
