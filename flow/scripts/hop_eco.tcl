@@ -237,39 +237,46 @@ if {$round == 1} {
   tee -variable slew_report -quiet {report_check_types -max_slew -violators -digits 1}
   set slow_pins {}
   foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-      error "eco: slew report names $inst_name/$pin_name, which is not in the database"
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco: slew report names $name, which get_pins finds [llength $pin] times"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: slew report names $name, which is not in the database"
     }
     if {![$iterm isInputSignal]} continue
-    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+    dict lappend slow_pins [[$iterm getNet] getName] [list $pin $iterm]
   }
+  set parsed 0
+  dict for {net_name items} $slow_pins {
+    incr parsed [llength $items]
+  }
+  set listed [regexp -all {\(VIOLATED\)} $slew_report]
+  puts "eco: $listed pins over 0.288 ns on the extraction, $parsed of them loads"
   set slew_buffers 0
   set units [$block getDbUnitsPerMicron]
   dict for {net_name iterms} $slow_pins {
     set sum_x 0.0
     set sum_y 0.0
-    set names {}
-    foreach iterm $iterms {
+    set pins {}
+    foreach item $iterms {
+      lassign $item pin iterm
       lassign [$iterm getAvgXY] - x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend pins $pin
     }
     set x [expr {$sum_x / [llength $iterms] / $units}]
     set y [expr {$sum_y / [llength $iterms] / $units}]
-    set pins [get_pins $names]
-    if {[llength $pins] != [llength $names]} {
-      error "eco: [llength $names] slow pins of $net_name, but get_pins finds [llength $pins]"
+    # insert_buffer appends a number to the names that it is given.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers]]
+    if {$buffer eq "NULL" || $buffer eq ""} {
+      error "eco: insert_buffer left no buffer on $net_name"
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-    set buffer [$block findInst eco_slew_$slew_buffers]
-    if {$buffer eq "NULL"} {
-      error "eco: no buffer eco_slew_$slew_buffers after insert_buffer on $net_name"
-    }
-    puts [format "eco: %d pins of %s over 0.288 ns get a buffer at (%.1f, %.1f) um" [llength $iterms] $net_name \
+    puts [format "eco: %d pins of %s over 0.288 ns get a buffer %s at (%.1f, %.1f) um" [llength $iterms] $net_name [$buffer getName] \
       [expr {[lindex [$buffer getLocation] 0] / double($units)}] [expr {[lindex [$buffer getLocation] 1] / double($units)}]]
     incr slew_buffers
   }
