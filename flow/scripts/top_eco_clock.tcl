@@ -10,12 +10,15 @@
 #
 # The target of a tap is its hop's clock pin plus the middle of the hop tree's
 # latency at SS, derated late, as in the tree stage (hop_target_latency in
-# top_setup.tcl). A tap whose median leaf
-# is more than one delay buffer early gets buffers in front of it. Then every
-# leaf more than half a buffer early gets buffers of its own in front of it,
-# and every leaf more than half a buffer late loses buffers of its own chain,
-# the tree stage's balance buffers, where it has any. The buffers are BUFx4,
-# about 25 ps each at SS once routed.
+# top_setup.tcl). A tap whose median leaf is more than one delay buffer
+# early gets buffers in front of it, and one whose median leaf is late by
+# more than half a buffer less half the flavours' reach loses some of the
+# tree stage's delay buffers in front of it. Then every leaf early by more
+# than half a buffer and half the flavours' reach gets buffers of its own in
+# front of it, and every leaf late by more than half a buffer less half that
+# reach loses buffers of its own chain, the tree stage's balance buffers,
+# where it has any; the next round's flavour pass sets the rest. The buffers
+# are BUFx4, about 25 ps each at SS once routed.
 #
 # A delay buffer scales with the corner more than the trunk's wire does, so
 # the balance can leave hold short at FF where a turnaround's registers meet
@@ -128,6 +131,13 @@ proc remove_chain {inst count} {
       break
     }
     set feed [[$driver findITerm A] getNet]
+    # The last delay buffer after the trunk stays: with the tap on the
+    # trunk's own net, which has a non-default rule, global routing's
+    # incremental mode left an edge's usage below zero (GRT-0228, usage
+    # 65441 of 3300, under tap 0's single delay buffer).
+    if {[$feed getNonDefaultRule] ne "NULL"} {
+      break
+    }
     set held [$feed isDoNotTouch]
     $feed setDoNotTouch 0
     $driver setDoNotTouch 0
@@ -142,10 +152,73 @@ proc remove_chain {inst count} {
   return $removed
 }
 
+# Takes up to count of the tree stage's delay buffers in front of a tap out,
+# nearest the tap first, and returns how many it took. Every load of a
+# buffer's output (the tap, and the gate feeds moved ahead of it) moves to
+# the buffer's input net. A delay buffer is a BUFx4 named trunk_tap_N_delay_*
+# or trunk_tap_N_clock_eco_*; the one on the trunk's own net stays.
+proc remove_tap_delay {tap hop count} {
+  set removed 0
+  while {$removed < $count} {
+    set net    [[$tap findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUFx4_* [[$driver getMaster] getName]]
+        || !([string match trunk_tap_${hop}_delay_* [$driver getName]]
+             || [string match trunk_tap_${hop}_clock_eco_* [$driver getName]])} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+    # The last delay buffer after the trunk stays: with the tap on the
+    # trunk's own net, which has a non-default rule, global routing's
+    # incremental mode left an edge's usage below zero (GRT-0228, usage
+    # 65441 of 3300, under tap 0's single delay buffer).
+    if {[$feed getNonDefaultRule] ne "NULL"} {
+      break
+    }
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $driver setDoNotTouch 0
+    $net setDoNotTouch 0
+    # In the order that remove_chain keeps: the loads off, the buffer and its
+    # net destroyed, the loads on the feed.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set load_held {}
+    foreach iterm $loads {
+      lappend load_held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach iterm $loads held_load $load_held {
+      $iterm connect $feed
+      [$iterm getInst] setDoNotTouch $held_load
+    }
+    $feed setDoNotTouch $held
+    incr removed
+  }
+  return $removed
+}
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 set step_delay 25.0
+# The next ECO round's flavour pass can delay an SLVT leaf by up to 14 ps
+# (RVT) but not speed it up, so a leaf or tap is balanced to the middle of
+# that reach: an early one gets buffers only for what lies beyond it, and a
+# late one loses a buffer once it is more than 5.5 ps late.
+set flavour_reach 14.0
 set report_lines {}
 set tap_nets {}
 foreach hop {0 1 2 3 4 5 6 7} {
@@ -192,6 +265,7 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
   set tap_input [[$tap findITerm A] getNet]
   set ahead {}
   set moved_chains 0
+  set to_move {}
   if {$hop != 7} {
     set chains {}
     foreach iterm [$tap_net getITerms] {
@@ -207,11 +281,7 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
         set total [expr {$total + [dict get $deviations $leaf]}]
       }
       if {$total / [llength $chain_leaves] <= $gain / 2.0} continue
-      set held [$tap_input isDoNotTouch]
-      $tap_input setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $tap_input
-      $tap_input setDoNotTouch $held
+      lappend to_move $iterm
       foreach leaf $chain_leaves {
         dict set deviations $leaf [expr {[dict get $deviations $leaf] - $gain}]
         lappend ahead $leaf
@@ -228,15 +298,41 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
   set own_sorted [lsort -real $own_sorted]
   set median [lindex $own_sorted [expr {[llength $own_sorted] / 2}]]
 
-  # The whole tap, when its median leaf is more than one buffer early
-  set tap_steps 0
+  # The whole tap, when its median leaf is more than one buffer early; or,
+  # when it is more than half a buffer late, fewer of the tree stage's delay
+  # buffers in front of the tap. On the route stage's extraction of the run
+  # record "hop leaf flavours" every leaf of tap 3 came 11 to 22 ps after
+  # its target, with no balance buffer of its own to take out. A delay
+  # buffer taken out moves the gate feeds ahead of the tap as well.
+  set tap_steps   0
+  set tap_removed 0
   if {$median < -$step_delay} {
     set tap_steps [expr {int(round(-$median / $step_delay))}]
     $tap setDoNotTouch 0
     add_chain $tap $tap_steps trunk_tap_${hop}_clock_eco
     $tap setDoNotTouch 1
+  } elseif {$median > $step_delay / 2.0 - $flavour_reach / 2.0} {
+    set tap_removed [remove_tap_delay $tap $hop \
+      [expr {int(round(($median + $flavour_reach / 2.0) / $step_delay))}]]
   }
   set shift [expr {$tap_steps * $step_delay}]
+  if {$tap_removed} {
+    dict for {leaf deviation} $deviations {
+      dict set deviations $leaf [expr {$deviation - $tap_removed * $step_delay}]
+    }
+  }
+
+  # The gate feeds move ahead once the tap's delay buffers are settled: to
+  # the tap's input from before the round when buffers were added in front
+  # of the tap, or to its new input when some were taken out.
+  set move_to [expr {$tap_removed ? [[$tap findITerm A] getNet] : $tap_input}]
+  foreach iterm $to_move {
+    set held [$move_to isDoNotTouch]
+    $move_to setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $move_to
+    $move_to setDoNotTouch $held
+  }
 
   # Each leaf on what is left
   set leaf_added   0
@@ -246,8 +342,8 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
     if {$leaf ni $ahead} {
       set deviation [expr {$deviation + $shift}]
     }
-    if {$deviation < -$step_delay / 2.0} {
-      set steps [expr {min(6, int(round(-$deviation / $step_delay)))}]
+    if {$deviation < -$step_delay / 2.0 - $flavour_reach / 2.0} {
+      set steps [expr {min(6, int(round((-$deviation - $flavour_reach / 2.0) / $step_delay)))}]
       if {$steps > 0} {
         set held [$leaf isDoNotTouch]
         $leaf setDoNotTouch 0
@@ -255,12 +351,12 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
         $leaf setDoNotTouch $held
         incr leaf_added $steps
       }
-    } elseif {$deviation > $step_delay / 2.0} {
-      incr leaf_removed [remove_chain $leaf [expr {int(round($deviation / $step_delay))}]]
+    } elseif {$deviation > $step_delay / 2.0 - $flavour_reach / 2.0} {
+      incr leaf_removed [remove_chain $leaf [expr {int(round(($deviation + $flavour_reach / 2.0) / $step_delay))}]]
     }
   }
-  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers, %d leaf buffers added, %d removed" \
-    $hop $target [dict size $leaves] $before_range $median $moved_chains $gain $tap_steps $leaf_added $leaf_removed]
+  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers added, %d taken out, %d leaf buffers added, %d removed" \
+    $hop $target [dict size $leaves] $before_range $median $moved_chains $gain $tap_steps $tap_removed $leaf_added $leaf_removed]
 }
 foreach line $report_lines {
   puts $line
