@@ -260,8 +260,8 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
   # half the tap buffer's delay moves to the tap's input, which takes that
   # delay off them; its leaves are then balanced with the others. The tap of
   # hop 7 hangs on the root's net already.
-  set gain [expr {[get_property [get_pins trunk_tap_$hop/Y] arrival_max_rise] -
-                  [get_property [get_pins trunk_tap_$hop/A] arrival_max_rise]}]
+  set tap_gain [expr {[get_property [get_pins trunk_tap_$hop/Y] arrival_max_rise] -
+                      [get_property [get_pins trunk_tap_$hop/A] arrival_max_rise]}]
   set tap_input [[$tap findITerm A] getNet]
   set ahead {}
   set moved_chains 0
@@ -280,10 +280,10 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
       foreach leaf $chain_leaves {
         set total [expr {$total + [dict get $deviations $leaf]}]
       }
-      if {$total / [llength $chain_leaves] <= $gain / 2.0} continue
+      if {$total / [llength $chain_leaves] <= $tap_gain / 2.0} continue
       lappend to_move $iterm
       foreach leaf $chain_leaves {
-        dict set deviations $leaf [expr {[dict get $deviations $leaf] - $gain}]
+        dict set deviations $leaf [expr {[dict get $deviations $leaf] - $tap_gain}]
         lappend ahead $leaf
       }
       incr moved_chains
@@ -334,6 +334,112 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
     $move_to setDoNotTouch $held
   }
 
+  # Branches lifted onto the tap's own net. The tree stage builds a tap's
+  # register tree from the middle of all its registers, so a branch whose
+  # registers lie beside the tap can be fed the long way round: on the clock
+  # round's routed extraction of the run record "hop leaf flavours", tap 0
+  # (at x 79 um in the south band) fed its register tree at (38, 64 um), and
+  # the branch buffer at (38, 35 um) came back to twelve leaves in the south
+  # band at x 54 to 117 um, 462 ps at its input against the tap's 394 ps at
+  # its output; those leaves came 25 to 43 ps late with no balance buffer of
+  # their own to take out. A branch buffer, the first buffer above a leaf and
+  # its balance buffers, whose leaves are late by more than one delay buffer
+  # on average, and which the tap's net would reach more than one delay
+  # buffer earlier, moves its input to the tap's net, with no clock gate
+  # between. Its wire there is taken as the slowest of the tap net's loads
+  # now; its leaves are then balanced with the others.
+  set tap_out   [get_property [get_pins trunk_tap_$hop/Y] arrival_max_rise]
+  set tap_wire  0.0
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set tap_wire [expr {max($tap_wire, [get_property [get_pins $pin] arrival_max_rise] - $tap_out)}]
+  }
+  set branches {}
+  dict for {leaf deviation} $deviations {
+    if {![string match BUF* [[$leaf getMaster] getName]] || $leaf in $ahead} continue
+    set parent $leaf
+    while {1} {
+      set net [[$parent findITerm A] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match "[$leaf getName]_balance*" [$driver getName]]} break
+      set parent $driver
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
+        || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend branches [$driver getName] $leaf
+  }
+  set lifted      0
+  set lift_gains  {}
+  set unloaded    0
+  dict for {name branch_leaves} $branches {
+    set branch [$block findInst $name]
+    set input  [[$branch findITerm A] getNet]
+    if {$input eq $tap_net || $input eq [[$tap findITerm A] getNet]} continue
+    # No clock gate between the tap and the branch
+    set up $branch
+    set gated 0
+    set reached 0
+    for {set level 0} {$level < 8} {incr level} {
+      set net [[$up findITerm [expr {[string match ICG* [[$up getMaster] getName]] ? "CLK" : "A"}]] getNet]
+      if {$net eq $tap_net} {
+        set reached 1
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      set up $driver
+    }
+    if {$gated || !$reached} continue
+    set total 0.0
+    foreach leaf $branch_leaves {
+      set total [expr {$total + [dict get $deviations $leaf]}]
+    }
+    set mean [expr {$total / [llength $branch_leaves]}]
+    set gain [expr {[get_property [get_pins $name/A] arrival_max_rise] - $tap_out - $tap_wire}]
+    if {$mean <= $step_delay || $gain <= $step_delay} continue
+    set held [$tap_net isDoNotTouch]
+    $tap_net setDoNotTouch 0
+    set branch_held [$branch isDoNotTouch]
+    $branch setDoNotTouch 0
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $tap_net
+    $branch setDoNotTouch $branch_held
+    $tap_net setDoNotTouch $held
+    foreach leaf $branch_leaves {
+      dict set deviations $leaf [expr {[dict get $deviations $leaf] - $gain}]
+    }
+    incr lifted
+    lappend lift_gains [format %.1f $gain]
+    # The buffers above it that drive nothing now go, with their nets
+    while {$input ne $tap_net && [llength [$input getITerms]] == 1 && ![llength [$input getBTerms]]} {
+      set only [lindex [$input getITerms] 0]
+      set driver [$only getInst]
+      if {![$only isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} break
+      set above [[$driver findITerm A] getNet]
+      $driver setDoNotTouch 0
+      $input setDoNotTouch 0
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $input
+      incr unloaded
+      set input $above
+    }
+  }
+
   # Each leaf on what is left
   set leaf_added   0
   set leaf_removed 0
@@ -355,8 +461,8 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
       incr leaf_removed [remove_chain $leaf [expr {int(round(($deviation + $flavour_reach / 2.0) / $step_delay))}]]
     }
   }
-  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers added, %d taken out, %d leaf buffers added, %d removed" \
-    $hop $target [dict size $leaves] $before_range $median $moved_chains $gain $tap_steps $tap_removed $leaf_added $leaf_removed]
+  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers added, %d taken out, %d branches lifted onto the tap (%s ps) and %d buffers left without load taken out, %d leaf buffers added, %d removed" \
+    $hop $target [dict size $leaves] $before_range $median $moved_chains $tap_gain $tap_steps $tap_removed $lifted [expr {$lifted ? [join $lift_gains ", "] : "none"}] $unloaded $leaf_added $leaf_removed]
 }
 foreach line $report_lines {
   puts $line
