@@ -6,7 +6,8 @@ design   = "designs/nxr_ring.json"
 patience = 4
 
 # The last ECO round's database is judged; another stage's with
-# -D stage=clock/eco/final (clock round), -D stage=eco/final (ECO stage),
+# -D stage=touchup/eco/final (third round), -D stage=clock/eco/final (clock
+# round), -D stage=eco/final (ECO stage),
 # -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
 stage = "finish/eco/final"

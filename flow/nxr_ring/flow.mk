@@ -102,7 +102,8 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # record "fourth top route"); the route is then tried again with the wires of
 # the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
 # names the database, DEF, SPEF and netlist that the stages after it read: by
-# default the last round's below; TOP_FINAL=$(TOP_BUILD)/clock/eco/final,
+# default the last round's below; TOP_FINAL=$(TOP_BUILD)/touchup/eco/final,
+# $(TOP_BUILD)/clock/eco/final,
 # $(TOP_BUILD)/eco/final or $(TOP_BUILD)/final (with signoff's -D stage=...)
 # takes another stage's.
 TOP_FINAL ?= $(TOP_BUILD)/finish/eco/final
@@ -148,20 +149,32 @@ $(TOP_BUILD)/clock/eco/final.odb: $(TOP_BUILD)/clock/eco/repaired.odb $(TOP_BUIL
 $(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/clock/eco/final.v \
   $(TOP_BUILD)/clock/eco/route_drc.rpt: $(TOP_BUILD)/clock/eco/final.odb
 
-# A third round of top_eco.tcl on the clock round's routed database, with
-# finish/ as its build folder, mends the setup, hold, slew and router
-# markers that the clock round leaves and sets the leaves' flavours. Its
-# outputs in finish/eco/ are the hand-off. The flow of the run record "trunk
-# on M6" made a round of top_eco.tcl (touchup/) between the two, and this
-# round then mended what the touchup round's reroute left: one scan net of
-# the west turnaround (_01323_, driven by an SDFHx1) at 0.344 ns against
-# 0.32 at SS. The clock round repairs setup and hold itself (top_eco_clock.tcl),
-# and left no router marker in the run record "hop leaf flavours", so that
-# round was taken out; it cost some 50 minutes.
+# A third round of top_eco.tcl on the clock round's routed database mends the
+# setup, hold and router markers that the clock round leaves, with touchup/
+# as its build folder.
+TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_touchup_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/touchup/eco/repaired.odb: $(TOP_BUILD)/clock/eco/final.odb $(TOP_BUILD)/stamps/touchup.sha
+	NXR_BUILD=$(TOP_BUILD)/touchup NXR_ECO_SOURCE=$(TOP_BUILD)/clock/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco.tcl > $(TOP_BUILD)/touchup.log 2>&1
+
+$(TOP_BUILD)/touchup/eco/final.odb: $(TOP_BUILD)/touchup/eco/repaired.odb $(TOP_BUILD)/stamps/touchup_route.sha
+	@$(call eco_route,$(TOP_BUILD)/touchup,$(TOP_BUILD)/touchup_route)
+
+$(TOP_BUILD)/touchup/eco/final.def $(TOP_BUILD)/touchup/eco/final.spef $(TOP_BUILD)/touchup/eco/final.v: \
+  $(TOP_BUILD)/touchup/eco/final.odb
+
+# A fourth round of top_eco.tcl on the last round's routed database, with
+# finish/ as its build folder, for what that round's own reroute left: in
+# the run record "trunk on M6" its reroute lengthened one scan net of the
+# west turnaround (_01323_, driven by an SDFHx1), whose slew at SS then
+# reached 0.344 ns against 0.32; in the run record "branch lift" it left two
+# M3 spacing markers between net9455 and a VSS landing at the east edge.
+# Its outputs in finish/eco/ are the hand-off.
 TOP_SOURCES_finish       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_finish_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-$(TOP_BUILD)/finish/eco/repaired.odb: $(TOP_BUILD)/clock/eco/final.odb $(TOP_BUILD)/stamps/finish.sha
-	NXR_BUILD=$(TOP_BUILD)/finish NXR_ECO_SOURCE=$(TOP_BUILD)/clock/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+$(TOP_BUILD)/finish/eco/repaired.odb: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/finish.sha
+	NXR_BUILD=$(TOP_BUILD)/finish NXR_ECO_SOURCE=$(TOP_BUILD)/touchup/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
 	  NXR_THREADS=$(TOP_ROUTE_THREADS) openroad -exit flow/scripts/top_eco.tcl > $(TOP_BUILD)/finish.log 2>&1
 
 $(TOP_BUILD)/finish/eco/final.odb: $(TOP_BUILD)/finish/eco/repaired.odb $(TOP_BUILD)/stamps/finish_route.sha
