@@ -29,6 +29,7 @@ top_trunk            nxr_ring  sign-off    +4.0      0       -1.3 (FF)   0      
 top_trunk_m6         nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0         0       152,738 (die)
 clock_balance_trial  nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0         0       13,959 (die)
 hop_leaf_flavours    nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0         0       13,959 (die)
+branch_lift          nxr_ring  sign-off    +10.9     0       +3.6 (FF)   0         0       152,738 (die)
 ===================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -119,3 +120,13 @@ registers alone skew 91.8 ps. The top's target now takes the hop's late
 arrivals with the late derate, each top ECO round sets its leaves' flavours,
 and a rebuild of the top on this hop was started on the branch (run record
 "hop leaf flavours").
+
+The top was rebuilt on that hop to the hand-off's stages on the same
+branch. Its clock round now lifts a branch of a tap's register tree onto
+the tap's own net when the tree stage fed leaves beside the tap the long
+way round (tap 0: 60 ps gained at the branch), and four ECO rounds left no
+marker, setup +10.9 ps and hold +3.6 ps. The project's skew check reads
+120.9 ps (140.5 on the hand-off) and flat setup -19.0 ps (-28.1), but
+sign-off fails the clock slew at TT on three registers 84 um from their
+leaf (93.5 ps against 60), so the hand-off stays that of the run record
+"trunk on M6" (run record "branch lift").

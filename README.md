@@ -17,7 +17,7 @@ The top level is not signed off yet:
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
 - The project checks pass scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.5 ps), the ring insertion delay (560.4 ps, limit 600) and flat hold, and still miss the skew (140.5 ps), the clock-buffer IR summed over both levels (1.632%) and flat setup on the cluster inject inputs (-28.1 ps). The hop tree meets its 230 ps but not its 25 ps spread.
 - A trial of the clock balancing, on the branch `next` and apart from the hand-off (run record "clock balancing trial"): with the SRAMs clocked beside a leaf, the gated registers cut into compact leaves and every leaf padded to a common target, each hop's registers spread over 35.5 ps in the top (58.9 in the hand-off), the hops' registers alone skew 110.5 ps (127.7), and sign-off reads the hop's skew as 32.4 ps (43.2). A clock round that moves the west turnaround's gate feeds ahead of their tap brings the top's skew to 128.2 ps after that round, with the hand-off's hop (140.5 after all four rounds). The trial's hop does not sign off yet (scan-enable slew 0.330 ns against 0.32 on 11 pins, and its power no longer matches the record), and the top was not rebuilt on it.
-- A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the hand-off's). In the hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. A rebuild of the top on this hop was started on the branch; its state is in the run record.
+- A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the hand-off's). In the hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. The top was rebuilt on this hop on the branch (run record "branch lift"): its clock round also lifts a branch of a tap's register tree onto the tap's own net where the tree stage fed leaves beside the tap the long way round, and after four ECO rounds it has no router marker, setup +10.9 ps and hold +3.6 ps in sign-off. The skew check reads 120.9 ps (140.5 on the hand-off), insertion 588.2 ps and flat setup -19.0 ps (-28.1), but sign-off fails the clock slew at TT on three registers 84 um from their leaf (93.5 ps against 60), and the summed clock-buffer IR is 1.659%. The hand-off is therefore unchanged.
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
 The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
