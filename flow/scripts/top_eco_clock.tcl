@@ -440,14 +440,53 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
     }
   }
 
-  # Each leaf on what is left
+  # Each leaf on what is left. A leaf whose net also feeds other leaves, a
+  # branch with registers of its own, moves every register below it: on the
+  # clock round's extraction of the run record "branch lift", tap 1's
+  # clkbuf_1_0__f drove one register and six leaves, took a delay buffer for
+  # its one early register, and left the six leaves 31 to 36 ps late. Such a
+  # leaf is judged on the mean over all the registers below it, and goes
+  # first; what it gains or loses is then counted on the leaves below it.
+  set adjusted {}
+  set below    {}
+  set weight   {}
+  dict for {leaf deviation} $deviations {
+    dict set adjusted $leaf [expr {$leaf in $ahead ? $deviation : $deviation + $shift}]
+    dict set weight $leaf [llength [dict get $leaves $leaf]]
+  }
+  dict for {leaf pins} $leaves {
+    set under {}
+    if {[string match BUF* [[$leaf getMaster] getName]]} {
+      foreach other [dict keys [tap_leaves [[$leaf findITerm Y] getNet]]] {
+        if {$other ne $leaf && [dict exists $deviations $other]} {
+          lappend under $other
+        }
+      }
+    }
+    dict set below $leaf $under
+  }
+  set order [lsort -command [list apply {{below a b} {
+    expr {[llength [dict get $below $b]] - [llength [dict get $below $a]]}
+  }} $below] [dict keys $leaves]]
   set leaf_added   0
   set leaf_removed 0
-  dict for {leaf deviation} $deviations {
+  set mixed        0
+  foreach leaf $order {
     if {![string match BUF* [[$leaf getMaster] getName]]} continue
-    if {$leaf ni $ahead} {
-      set deviation [expr {$deviation + $shift}]
+    set under [dict get $below $leaf]
+    if {[llength $under]} {
+      incr mixed
+      set total  [expr {[dict get $adjusted $leaf] * [dict get $weight $leaf]}]
+      set count  [dict get $weight $leaf]
+      foreach other $under {
+        set total [expr {$total + [dict get $adjusted $other] * [dict get $weight $other]}]
+        incr count [dict get $weight $other]
+      }
+      set deviation [expr {$total / $count}]
+    } else {
+      set deviation [dict get $adjusted $leaf]
     }
+    set change 0.0
     if {$deviation < -$step_delay / 2.0 - $flavour_reach / 2.0} {
       set steps [expr {min(6, int(round((-$deviation - $flavour_reach / 2.0) / $step_delay)))}]
       if {$steps > 0} {
@@ -456,13 +495,19 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
         add_chain $leaf $steps [$leaf getName]_balance_eco
         $leaf setDoNotTouch $held
         incr leaf_added $steps
+        set change [expr {$steps * $step_delay}]
       }
     } elseif {$deviation > $step_delay / 2.0 - $flavour_reach / 2.0} {
-      incr leaf_removed [remove_chain $leaf [expr {int(round(($deviation + $flavour_reach / 2.0) / $step_delay))}]]
+      set removed [remove_chain $leaf [expr {int(round(($deviation + $flavour_reach / 2.0) / $step_delay))}]]
+      incr leaf_removed $removed
+      set change [expr {-$removed * $step_delay}]
+    }
+    foreach other $under {
+      dict set adjusted $other [expr {[dict get $adjusted $other] + $change}]
     }
   }
-  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers added, %d taken out, %d branches lifted onto the tap (%s ps) and %d buffers left without load taken out, %d leaf buffers added, %d removed" \
-    $hop $target [dict size $leaves] $before_range $median $moved_chains $tap_gain $tap_steps $tap_removed $lifted [expr {$lifted ? [join $lift_gains ", "] : "none"}] $unloaded $leaf_added $leaf_removed]
+  lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers added, %d taken out, %d branches lifted onto the tap (%s ps) and %d buffers left without load taken out, %d leaf buffers added, %d removed, %d leaves with leaves below them" \
+    $hop $target [dict size $leaves] $before_range $median $moved_chains $tap_gain $tap_steps $tap_removed $lifted [expr {$lifted ? [join $lift_gains ", "] : "none"}] $unloaded $leaf_added $leaf_removed $mixed]
 }
 foreach line $report_lines {
   puts $line
