@@ -24,7 +24,7 @@ branch's working tree:
    round on it, which was stopped (section 2).
 2. The clock round again on the first ECO round's database, with the lift
    (f579ef6): repair 4 minutes, route 47 minutes (section 3).
-3. A round of ``top_eco.tcl`` on the clock round's database, 50 minutes,
+3. A round of ``top_eco.tcl`` on the clock round's database, 54 minutes,
    run as the finish round of f579ef6 and then moved to the touchup
    round's folder (section 4).
 4. The finish round on it, the GDS, the views and the picture (section 5).
@@ -205,7 +205,9 @@ runs, insertion and skew while sign-off ran, the other checks beside them,
 and the clock-buffer IR and the flat runs again once sign-off had written
 its folder (the flat runs' comparison takes sign-off's report when it is
 there and the route stage's ``route_timing.rpt`` otherwise). The results
-of both flat passes are the same.
+of both flat passes are the same; against sign-off's figures, flat setup
+at SS in the functional mode is 29.9 ps below the top's own (+10.9 ps) and
+flat hold at FF equals it (+3.6 ps).
 
 ==========================  ===================================================  ==========
 Check                       Result                                               Limit
