@@ -137,7 +137,7 @@ $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v 
 # The clock round balances the top's ring registers against the hops' on the
 # first round's extraction (top_eco_clock.tcl, into clock/eco/repaired.odb),
 # and top_eco_route.tcl routes it with clock/ as its build folder.
-TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_clock       = flow/scripts/top_eco_clock.tcl flow/scripts/top_clock_flavours.tcl flow/scripts/top_clock_split.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_clock_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/clock/eco/repaired.odb: $(TOP_BUILD)/eco/final.odb $(TOP_BUILD)/stamps/clock.sha
 	NXR_BUILD=$(TOP_BUILD)/clock NXR_ECO_SOURCE=$(TOP_BUILD)/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \

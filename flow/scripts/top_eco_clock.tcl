@@ -18,7 +18,9 @@
 # front of it, and every leaf late by more than half a buffer less half that
 # reach loses buffers of its own chain, the tree stage's balance buffers,
 # where it has any; the next round's flavour pass sets the rest. The buffers
-# are BUFx4, about 25 ps each at SS once routed.
+# are BUFx4, about 25 ps each at SS once routed. Last, a leaf whose register
+# clock pins see more than sign-off's clock slew limit gets a copy of itself
+# for its far registers (top_clock_split.tcl).
 #
 # A delay buffer scales with the corner more than the trunk's wire does, so
 # the balance can leave hold short at FF where a turnaround's registers meet
@@ -35,6 +37,7 @@ set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/top_clock_flavours.tcl
+source [file dirname [info script]]/top_clock_split.tcl
 
 set source [expr {[info exists ::env(NXR_ECO_SOURCE)] ? $::env(NXR_ECO_SOURCE) : "build/nxr_ring/eco/final"}]
 set eco $build/eco
@@ -509,6 +512,13 @@ foreach hop {0 1 2 3 4 5 6 7} tap_net $tap_nets {
   lappend report_lines [format "eco clock: tap %d, target %.1f ps, %3d leaves %s ps from it, median %.1f; %d gate feeds moved ahead of the tap (%.1f ps), %d tap buffers added, %d taken out, %d branches lifted onto the tap (%s ps) and %d buffers left without load taken out, %d leaf buffers added, %d removed, %d leaves with leaves below them" \
     $hop $target [dict size $leaves] $before_range $median $moved_chains $tap_gain $tap_steps $tap_removed $lifted [expr {$lifted ? [join $lift_gains ", "] : "none"}] $unloaded $leaf_added $leaf_removed $mixed]
 }
+
+# ----------------------------------------------------------------------------
+# Far registers of a leaf
+# ----------------------------------------------------------------------------
+# The leaves whose register clock pins see more than sign-off's 60 ps get a
+# copy for their far registers (top_clock_split.tcl).
+lappend report_lines {*}[split_far_loads 60.0]
 foreach line $report_lines {
   puts $line
 }
