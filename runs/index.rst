@@ -30,6 +30,7 @@ top_trunk_m6         nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0      
 clock_balance_trial  nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0         0       13,959 (die)
 hop_leaf_flavours    nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0         0       13,959 (die)
 branch_lift          nxr_ring  sign-off    +10.9     0       +3.6 (FF)   0         0       152,738 (die)
+leaf_split           nxr_ring  sign-off    +10.8     0       +3.6 (FF)   0         0       152,738 (die)
 ===================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -130,3 +131,13 @@ marker, setup +10.9 ps and hold +3.6 ps. The project's skew check reads
 sign-off fails the clock slew at TT on three registers 84 um from their
 leaf (93.5 ps against 60), so the hand-off stays that of the run record
 "trunk on M6" (run record "branch lift").
+
+The top was then rebuilt again from its first ECO round on the same hop,
+on the branch ``skew``: the clock round gives a leaf whose far registers
+see more than sign-off's clock slew limit a copy of itself for them, and
+judges a leaf that also feeds other leaves on every register below it.
+Sign-off ends OPEN on the well tool row alone, with setup +10.8 ps, hold
++3.6 ps and the clock slew at TT 42.3 ps; the project's skew check reads
+117.2 ps, insertion 587.3 ps, flat setup -19.0 ps and the summed
+clock-buffer IR 1.659%. This top and its hop are the hand-off (run record
+"leaf split").
