@@ -39,14 +39,15 @@ $(HOP_BUILD)/stamps/%.sha: hop-stamp-always
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: hop-synth hop-floorplan hop-scan hop-pdn hop-place hop-cts hop-route hop-gds hop-views hop-picture
+.PHONY: hop-synth hop-floorplan hop-scan hop-pdn hop-place hop-cts hop-route hop-eco hop-gds hop-views hop-picture
 hop-synth:     $(HOP_BUILD)/synth.v
 hop-floorplan: $(HOP_BUILD)/floorplan.odb
 hop-scan:      $(HOP_BUILD)/scan.odb
 hop-pdn:       $(HOP_BUILD)/pdn.odb
 hop-place:     $(HOP_BUILD)/place.odb
 hop-cts:       $(HOP_BUILD)/cts.odb
-hop-route:     $(HOP_BUILD)/final.odb
+hop-route:     $(HOP_BUILD)/routed.odb
+hop-eco:       $(HOP_BUILD)/final.odb
 hop-gds:       $(HOP_BUILD)/final.gds
 hop-views:     $(HOP_VIEWS_DIR)/nxr_hop_slow.spef $(HOP_VIEWS_DIR)/nxr_hop_typical.spef $(HOP_VIEWS_DIR)/nxr_hop_fast.spef
 hop-picture:   $(HOP_BUILD)/hop.png
@@ -74,14 +75,26 @@ HOP_SOURCES_place = $(HOP_SCRIPTS)/hop_place.tcl $(HOP_SCRIPTS)/hop_scan_stitch.
 $(HOP_BUILD)/place.odb: $(HOP_BUILD)/pdn.odb $(HOP_BUILD)/stamps/place.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/place.log $(HOP_SCRIPTS)/hop_place.tcl
 
-HOP_SOURCES_cts = $(HOP_SCRIPTS)/hop_cts.tcl $(HOP_COMMON) $(HOP_SDC)
+HOP_SOURCES_cts = $(HOP_SCRIPTS)/hop_cts.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
 $(HOP_BUILD)/cts.odb: $(HOP_BUILD)/place.odb $(HOP_BUILD)/stamps/cts.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/cts.log $(HOP_SCRIPTS)/hop_cts.tcl
 
-# The route stage writes the DEF beside the database.
-HOP_SOURCES_final = $(HOP_SCRIPTS)/hop_route.tcl $(HOP_COMMON) $(HOP_SDC)
-$(HOP_BUILD)/final.odb: $(HOP_BUILD)/cts.odb $(HOP_BUILD)/stamps/final.sha
+# The route stage writes the DEF and the SPEF beside the database.
+HOP_SOURCES_routed = $(HOP_SCRIPTS)/hop_route.tcl $(HOP_COMMON) $(HOP_SDC)
+$(HOP_BUILD)/routed.odb: $(HOP_BUILD)/cts.odb $(HOP_BUILD)/stamps/routed.sha
 	$(HOP_OPENROAD) -log $(HOP_BUILD)/route.log $(HOP_SCRIPTS)/hop_route.tcl
+
+# The ECO stage repairs the routed hop on its extraction and balances the
+# leaves of its tree there (hop_eco.tcl), in two rounds, each a session: the
+# first writes eco_1.*, the second the database, DEF and SPEF that the views
+# and the GDS read.
+HOP_SOURCES_eco_1 = $(HOP_SCRIPTS)/hop_eco.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
+$(HOP_BUILD)/eco_1.odb: $(HOP_BUILD)/routed.odb $(HOP_BUILD)/stamps/eco_1.sha
+	HOP_ECO_ROUND=1 $(HOP_OPENROAD) -log $(HOP_BUILD)/eco_1.log $(HOP_SCRIPTS)/hop_eco.tcl
+
+HOP_SOURCES_final = $(HOP_SCRIPTS)/hop_eco.tcl $(HOP_SCRIPTS)/hop_clock_balance.tcl $(HOP_COMMON) $(HOP_SDC)
+$(HOP_BUILD)/final.odb: $(HOP_BUILD)/eco_1.odb $(HOP_BUILD)/stamps/final.sha
+	HOP_ECO_ROUND=2 $(HOP_OPENROAD) -log $(HOP_BUILD)/eco_2.log $(HOP_SCRIPTS)/hop_eco.tcl
 
 $(HOP_BUILD)/final.def: $(HOP_BUILD)/final.odb
 
