@@ -236,8 +236,8 @@ over them.
     first, alone, on every register below it was run on this record's
     clock round database without a route: tap 1 then ends -24.8 to +9.6 ps
     from the target. It changes every ECO round's sources, so it is kept
-    apart from the hand-off until the top is rebuilt from the first ECO
-    round with it.
+    apart from the hand-off, on the branch ``flavour`` (b946a48), until the
+    top is rebuilt from the first ECO round with it.
   - A clock round that moves such a leaf's own registers to a leaf of
     their own ahead of the balance, run on this record's clock round
     database as far as its repair, moved the own registers of 14 leaves and
