@@ -5,12 +5,12 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The last ECO round's database is judged; another stage's with
-# -D stage=touchup/eco/final (third round), -D stage=clock/eco/final (clock
-# round), -D stage=eco/final (ECO stage),
-# -D stage=final (route stage) or -D stage=cts (before routing).
+# The trim stage's database is judged; another stage's with
+# -D stage=finish/eco/final (fourth ECO round), -D stage=touchup/eco/final
+# (third round), -D stage=clock/eco/final (clock round), -D stage=eco/final
+# (ECO stage), -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "finish/eco/final"
+stage = "trim/eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

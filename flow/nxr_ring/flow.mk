@@ -102,11 +102,12 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # record "fourth top route"); the route is then tried again with the wires of
 # the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
 # names the database, DEF, SPEF and netlist that the stages after it read: by
-# default the last round's below; TOP_FINAL=$(TOP_BUILD)/touchup/eco/final,
+# default the trim stage's below; TOP_FINAL=$(TOP_BUILD)/finish/eco/final,
+# $(TOP_BUILD)/touchup/eco/final,
 # $(TOP_BUILD)/clock/eco/final,
 # $(TOP_BUILD)/eco/final or $(TOP_BUILD)/final (with signoff's -D stage=...)
 # takes another stage's.
-TOP_FINAL ?= $(TOP_BUILD)/finish/eco/final
+TOP_FINAL ?= $(TOP_BUILD)/trim/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
@@ -170,7 +171,7 @@ $(TOP_BUILD)/touchup/eco/final.def $(TOP_BUILD)/touchup/eco/final.spef $(TOP_BUI
 # west turnaround (_01323_, driven by an SDFHx1), whose slew at SS then
 # reached 0.344 ns against 0.32; in the run record "branch lift" it left two
 # M3 spacing markers between net9455 and a VSS landing at the east edge.
-# Its outputs in finish/eco/ are the hand-off.
+# The trim stage below reads its outputs in finish/eco/.
 TOP_SOURCES_finish       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_finish_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/finish/eco/repaired.odb: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/finish.sha
@@ -182,6 +183,35 @@ $(TOP_BUILD)/finish/eco/final.odb: $(TOP_BUILD)/finish/eco/repaired.odb $(TOP_BU
 
 $(TOP_BUILD)/finish/eco/final.def $(TOP_BUILD)/finish/eco/final.spef $(TOP_BUILD)/finish/eco/final.v: \
   $(TOP_BUILD)/finish/eco/final.odb
+
+# The trim stage fits the top's ring registers into the window that the
+# hops' own registers leave under the skew limit, by the flavour of the
+# clock cells above them, on the finish round's routed database. A flavour
+# keeps its footprint and wires; only a register that sits on a branch's own
+# net, too far from the registers below that branch, moves to a leaf's net,
+# and those nets are routed again. top_hop_window.tcl reads the hops'
+# register arrivals from the flat ring (at SS, both netlists, each level's
+# extraction), top_eco_trim.tcl trims at SS into trim/eco/repaired.odb, and
+# top_eco_route.tcl routes it into trim/eco/, the hand-off.
+TOP_SOURCES_trim = flow/scripts/top_hop_window.tcl scripts/flat_design.tcl flow/scripts/top_eco_trim.tcl \
+                   flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_trim_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/trim/hop_window.rpt: $(TOP_BUILD)/finish/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
+	mkdir -p $(TOP_BUILD)/trim
+	FLAT_TOP_NETLIST=$(TOP_BUILD)/finish/eco/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/finish/eco/final.spef \
+	  FLAT_HOP_NETLIST=$(HOP_BUILD)/final.v FLAT_HOP_VIEWS=$(HOP_VIEWS) FLAT_THREADS=1 \
+	  FLAT_WORK=$(TOP_BUILD)/trim/flat HOP_WINDOW=$@ \
+	  sta -no_init -no_splash -exit flow/scripts/top_hop_window.tcl > $(TOP_BUILD)/trim_window.log 2>&1
+
+$(TOP_BUILD)/trim/eco/repaired.odb: $(TOP_BUILD)/trim/hop_window.rpt
+	NXR_BUILD=$(TOP_BUILD)/trim NXR_ECO_SOURCE=$(TOP_BUILD)/finish/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+	  NXR_HOP_WINDOW=$< NXR_THREADS=4 openroad -exit flow/scripts/top_eco_trim.tcl > $(TOP_BUILD)/trim.log 2>&1
+
+$(TOP_BUILD)/trim/eco/final.odb: $(TOP_BUILD)/trim/eco/repaired.odb $(TOP_BUILD)/stamps/trim_route.sha
+	@$(call eco_route,$(TOP_BUILD)/trim,$(TOP_BUILD)/trim_route)
+
+$(TOP_BUILD)/trim/eco/final.def $(TOP_BUILD)/trim/eco/final.spef $(TOP_BUILD)/trim/eco/final.v \
+  $(TOP_BUILD)/trim/eco/route_drc.rpt: $(TOP_BUILD)/trim/eco/final.odb
 
 # ----------------------------------------------------------------------------
 # Stream out
