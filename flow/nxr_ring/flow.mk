@@ -186,26 +186,43 @@ $(TOP_BUILD)/finish/eco/final.def $(TOP_BUILD)/finish/eco/final.spef $(TOP_BUILD
 
 # The trim stage fits the top's ring registers into the window that the
 # hops' own registers leave under the skew limit, by the flavour of the
-# clock cells above them, on the finish round's routed database. A flavour
-# keeps its footprint and wires; only a register that sits on a branch's own
-# net, too far from the registers below that branch, moves to a leaf's net,
-# and those nets are routed again. top_hop_window.tcl reads the hops'
-# register arrivals from the flat ring (at SS, both netlists, each level's
-# extraction), top_eco_trim.tcl trims at SS into trim/eco/repaired.odb, and
-# top_eco_route.tcl routes it into trim/eco/, the hand-off.
-TOP_SOURCES_trim = flow/scripts/top_hop_window.tcl scripts/flat_design.tcl flow/scripts/top_eco_trim.tcl \
+# clock cells above them, and brings flat setup on the hop inputs up by the
+# flavour of the top's hold buffers there, on the finish round's routed
+# database. A flavour keeps its footprint and wires; only a register that
+# sits on a branch's own net, too far from the registers below that branch,
+# moves to a leaf's net, and those nets are routed again.
+# top_hop_window.tcl and top_flat_slacks.tcl read the hops' register
+# arrivals and the flat slack through the top's hold buffers from the flat
+# ring (both netlists, each level's extraction); top_eco_trim.tcl trims the
+# clock at SS into trim/eco/clocked.odb, top_eco_trim_setup.tcl sets the
+# hold buffers and moves the registers at SS and FF into
+# trim/eco/repaired.odb, and top_eco_route.tcl routes it into trim/eco/,
+# the hand-off.
+TOP_SOURCES_trim = flow/scripts/top_hop_window.tcl flow/scripts/top_flat_slacks.tcl scripts/flat_design.tcl \
+                   flow/scripts/top_eco_trim.tcl flow/scripts/top_eco_trim_setup.tcl \
                    flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_trim_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_TRIM_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/finish/eco/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/finish/eco/final.spef \
+                FLAT_HOP_NETLIST=$(HOP_BUILD)/final.v FLAT_HOP_VIEWS=$(HOP_VIEWS) FLAT_THREADS=1
+TOP_TRIM = NXR_BUILD=$(TOP_BUILD)/trim NXR_ECO_SOURCE=$(TOP_BUILD)/finish/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+           NXR_HOP_WINDOW=$(TOP_BUILD)/trim/hop_window.rpt NXR_FLAT_SLACKS_SS=$(TOP_BUILD)/trim/flat_slacks_SS.rpt \
+           NXR_FLAT_SLACKS_FF=$(TOP_BUILD)/trim/flat_slacks_FF.rpt NXR_THREADS=4
 $(TOP_BUILD)/trim/hop_window.rpt: $(TOP_BUILD)/finish/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
 	mkdir -p $(TOP_BUILD)/trim
-	FLAT_TOP_NETLIST=$(TOP_BUILD)/finish/eco/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/finish/eco/final.spef \
-	  FLAT_HOP_NETLIST=$(HOP_BUILD)/final.v FLAT_HOP_VIEWS=$(HOP_VIEWS) FLAT_THREADS=1 \
-	  FLAT_WORK=$(TOP_BUILD)/trim/flat HOP_WINDOW=$@ \
+	$(TOP_TRIM_FLAT) FLAT_WORK=$(TOP_BUILD)/trim/flat_window HOP_WINDOW=$@ \
 	  sta -no_init -no_splash -exit flow/scripts/top_hop_window.tcl > $(TOP_BUILD)/trim_window.log 2>&1
 
-$(TOP_BUILD)/trim/eco/repaired.odb: $(TOP_BUILD)/trim/hop_window.rpt
-	NXR_BUILD=$(TOP_BUILD)/trim NXR_ECO_SOURCE=$(TOP_BUILD)/finish/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
-	  NXR_HOP_WINDOW=$< NXR_THREADS=4 openroad -exit flow/scripts/top_eco_trim.tcl > $(TOP_BUILD)/trim.log 2>&1
+$(TOP_BUILD)/trim/flat_slacks_%.rpt: $(TOP_BUILD)/finish/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
+	mkdir -p $(TOP_BUILD)/trim
+	$(TOP_TRIM_FLAT) FLAT_CORNER=$* FLAT_WORK=$(TOP_BUILD)/trim/flat_$* FLAT_SLACKS=$@ \
+	  sta -no_init -no_splash -exit flow/scripts/top_flat_slacks.tcl > $(TOP_BUILD)/trim_slacks_$*.log 2>&1
+
+$(TOP_BUILD)/trim/eco/clocked.odb: $(TOP_BUILD)/trim/hop_window.rpt
+	$(TOP_TRIM) openroad -exit flow/scripts/top_eco_trim.tcl > $(TOP_BUILD)/trim.log 2>&1
+
+$(TOP_BUILD)/trim/eco/repaired.odb: $(TOP_BUILD)/trim/eco/clocked.odb $(TOP_BUILD)/trim/flat_slacks_SS.rpt \
+  $(TOP_BUILD)/trim/flat_slacks_FF.rpt
+	$(TOP_TRIM) openroad -exit flow/scripts/top_eco_trim_setup.tcl > $(TOP_BUILD)/trim_setup.log 2>&1
 
 $(TOP_BUILD)/trim/eco/final.odb: $(TOP_BUILD)/trim/eco/repaired.odb $(TOP_BUILD)/stamps/trim_route.sha
 	@$(call eco_route,$(TOP_BUILD)/trim,$(TOP_BUILD)/trim_route)

@@ -29,12 +29,13 @@
 # each flavour of each cell above it is tried, and the one that most reduces
 # the furthest excess (or, at equal excess, the sum of all excesses) is kept,
 # if the worst setup and hold slack at SS stay at zero or more. It ends when
-# no move improves. top_eco_route.tcl then routes the nets of the moved
-# registers and writes the stage's outputs, timed at SS and FF.
+# no move improves. top_eco_trim_setup.tcl then sets the top's hold buffers
+# against flat setup and moves the registers, and top_eco_route.tcl routes
+# the nets of the moved registers and writes the stage's outputs.
 #
 # Inputs:  NXR_ECO_SOURCE.{odb,spef}   (the last ECO round's routed result)
 #          NXR_HOP_WINDOW              (top_hop_window.tcl's report on it)
-# Outputs: $build/eco/repaired.odb, $build/eco/trim.rpt
+# Outputs: $build/eco/clocked.odb, $build/eco/moves.rpt, $build/eco/trim.rpt
 set level   nxr_ring
 set corners {SS}
 source [file dirname [info script]]/common_setup.tcl
@@ -255,13 +256,16 @@ proc excess_of {pin} {
   lassign [dict get $arrival $pin] late early
   return [expr {max(0.0, $late - $window_high, $window_low - $early)}]
 }
+# The top's late range, earliest early arrival and the ring's skew, over
+# the registers that the trim judges
 proc spread {} {
-  global arrival
+  global arrival registers
   set lates  {}
   set earlies {}
-  dict for {pin pair} $arrival {
-    lappend lates  [lindex $pair 0]
-    lappend earlies [lindex $pair 1]
+  foreach pin $registers {
+    lassign [dict get $arrival $pin] late early
+    lappend lates  $late
+    lappend earlies $early
   }
   set late_max  [tcl::mathfunc::max {*}$lates]
   set early_min [tcl::mathfunc::min {*}$earlies]
@@ -301,8 +305,9 @@ set hold_floor  [expr {min($slack_floor, $hold_start)}]
 # bring the two within the limit. Where that spread exceeds the span, each
 # such register moves to the net of the nearest leaf below the cell that
 # drives registers itself, and both nets are routed again. The move is made
-# after the flavour trim, which runs on the extraction and leaves these
-# registers out: on its new net a register arrives with the leaf's own.
+# after the flavour trim (by top_eco_trim_setup.tcl), which runs on the
+# extraction and leaves these registers out: on its new net a register
+# arrives with the leaf's own.
 set span [expr {$skew_limit - $margin}]
 set plan {}
 foreach cell $movable {
@@ -449,8 +454,8 @@ measure $registers
 lassign [objective] worst total
 lassign [spread] late_first late_last early_first skew
 lassign [slacks] setup hold
-set end_line [format "after:  top late %.1f to %.1f ps, early from %.1f ps; ring skew %.1f ps; furthest excess %.1f ps, sum %.1f ps; worst setup %.1f ps, hold %.1f ps at SS" \
-  $late_first $late_last $early_first $skew $worst $total $setup $hold]
+set end_line [format "after:  top late %.1f to %.1f ps, early from %.1f ps; ring skew %.1f ps; furthest excess %.1f ps, sum %.1f ps; worst setup %.1f ps, hold %.1f ps at SS; the %d registers to move to a leaf left out" \
+  $late_first $late_last $early_first $skew $worst $total $setup $hold [llength $plan]]
 puts "trim: $end_line"
 set changed {}
 foreach cell $movable {
@@ -501,57 +506,23 @@ foreach line $moves {
 }
 close $report
 
-# ----------------------------------------------------------------------------
-# Moves of the registers on a branch's own net
-# ----------------------------------------------------------------------------
-# Made last, since a net whose pins change loses its extraction here.
-remove_fillers
-global_route -start_incremental
-set rewired {}
-set lone_lines {}
+# The moves of the registers on a branch's own net, for
+# top_eco_trim_setup.tcl, which makes them after its own changes: a net
+# whose pins change loses its extraction.
 set units [$block getDbUnitsPerMicron]
+set file   [open $eco/moves.rpt w]
+set report [open $eco/trim.rpt a]
+puts $file "# pin  cell  leaf   (registers to move to a leaf; written by flow/scripts/top_eco_trim.tcl)"
+puts $report [format "%-22s %d" trim_registers_to_move [llength $plan]]
 foreach item $plan {
   lassign $item pin cell leaf distance early_min spread
-  set iterm   [[$block findInst [file dirname $pin]] findITerm CLK]
-  set old_net [$iterm getNet]
-  set new_net [[[$block findInst $leaf] findITerm Y] getNet]
-  $iterm disconnect
-  $iterm connect $new_net
-  dict set rewired [$old_net getName] 1
-  dict set rewired [$new_net getName] 1
-  set line [format "%s moved from %s to %s (%.1f um away): its early arrival lay %.1f ps before the latest late one below %s" \
+  puts $file "$pin $cell $leaf"
+  puts $report [format "  %s to move from %s to %s (%.1f um away): its early arrival lay %.1f ps before the latest late one below %s" \
     $pin $cell $leaf [expr {$distance / double($units)}] $spread $cell]
-  puts "trim: $line"
-  lappend lone_lines $line
 }
-
-set report [open $eco/trim.rpt a]
-puts $report [format "%-22s %d" trim_registers_moved [llength $lone_lines]]
-puts $report [format "%-22s %d" eco_rerouted_nets [llength [dict keys $rewired]]]
-foreach line $lone_lines {
-  puts $report "  $line"
-}
+close $file
 close $report
-
-# The nets of the moved registers are routed again; every other wire stays.
-foreach name [dict keys $rewired] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-set unguided {}
-foreach name [dict keys $rewired] {
-  if {![llength [[$block findNet $name] getGuides]]} {
-    lappend unguided $name
-  }
-}
-if {[llength $unguided]} {
-  error "trim: [llength $unguided] nets to reroute have no guides: $unguided"
-}
-report_timing $eco/eco_repaired_timing.rpt
-write_db $eco/repaired.odb
+write_db $eco/clocked.odb
 if {$worst > 0.0} {
   puts [format "trim: %.1f ps of excess is left; the flat skew check judges it" $worst]
 }
