@@ -31,6 +31,7 @@ clock_balance_trial  nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0      
 hop_leaf_flavours    nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0         0       13,959 (die)
 branch_lift          nxr_ring  sign-off    +10.9     0       +3.6 (FF)   0         0       152,738 (die)
 leaf_split           nxr_ring  sign-off    +10.8     0       +3.6 (FF)   0         0       152,738 (die)
+skew_trim            nxr_ring  sign-off    +24.3     0       +3.7 (FF)   0         0       152,738 (die)
 ===================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -139,5 +140,15 @@ judges a leaf that also feeds other leaves on every register below it.
 Sign-off ends OPEN on the well tool row alone, with setup +10.8 ps, hold
 +3.6 ps and the clock slew at TT 42.3 ps; the project's skew check reads
 117.2 ps, insertion 587.3 ps, flat setup -19.0 ps and the summed
-clock-buffer IR 1.659%. This top and its hop are the hand-off (run record
-"leaf split").
+clock-buffer IR 1.659% (run record "leaf split").
+
+A trim stage after the four ECO rounds then fitted the top's ring
+registers into the window that the hops' own registers leave under the
+skew limit, by the flavour of eight clock cells above them and one
+register moved from a branch's own net to a leaf, and set 142 of the top's
+hold buffers on the hop inputs to LVT against flat setup; only the moved
+register's two nets were routed again. Sign-off ends OPEN on the well tool
+row alone, with setup +24.3 ps and hold +3.7 ps; the project's skew check
+reads 97.1 ps, insertion 567.4 ps and flat setup +5.0 ps, all within their
+limits, and the summed clock-buffer IR is still 1.659%. This top and its
+hop are the hand-off (run record "skew trim").

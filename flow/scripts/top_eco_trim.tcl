@@ -10,7 +10,7 @@
 # on their mean against the hop's mean latency, in steps of a delay buffer;
 # on that record's finish round the top's late arrivals spread from 541.7 to
 # 587.3 ps, and tap 0, tap 1's branch below clkbuf_1_0__f and the west
-# turnaround ended up to 23.5 ps past the hops' earliest early arrival plus
+# turnaround ended up to 15.7 ps past the hops' earliest early arrival plus
 # the limit.
 #
 # This stage reads the last ECO round's routed database and extraction at SS,
@@ -25,11 +25,11 @@
 # moves to the nearest of those leaves (section "Registers on a branch's own
 # net" below), and only the nets that it leaves and joins are routed again.
 #
-# The trim is greedy: for the register that lies furthest outside the window,
-# each flavour of each cell above it is tried, and the one that most reduces
-# the furthest excess (or, at equal excess, the sum of all excesses) is kept,
-# if the worst setup and hold slack at SS stay at zero or more. It ends when
-# no move improves. top_eco_trim_setup.tcl then sets the top's hold buffers
+# The trim is greedy: for each of the ten registers furthest outside the
+# window on either side, in turn, every other flavour of each cell above it
+# is tried, and the one that most reduces the furthest excess (or, at equal
+# excess, the sum of all excesses) is kept, if the worst setup and hold
+# slack at SS stay at zero or more. It ends when no move improves. top_eco_trim_setup.tcl then sets the top's hold buffers
 # against flat setup and moves the registers, and top_eco_route.tcl routes
 # the nets of the moved registers and writes the stage's outputs.
 #
