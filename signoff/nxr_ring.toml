@@ -5,12 +5,13 @@ include  = ["signoff/nxr_ring.limits.toml", "signoff/nxr_ring.bumps.toml"]
 design   = "designs/nxr_ring.json"
 patience = 4
 
-# The trim stage's database is judged; another stage's with
+# The grid stage's database is judged; another stage's with
+# -D stage=trim/eco/final (trim stage),
 # -D stage=finish/eco/final (fourth ECO round), -D stage=touchup/eco/final
 # (third round), -D stage=clock/eco/final (clock round), -D stage=eco/final
 # (ECO stage), -D stage=final (route stage) or -D stage=cts (before routing).
 [vars]
-stage = "trim/eco/final"
+stage = "grid/eco/final"
 
 [files]
 synth = "build/nxr_ring/synth.v"

@@ -102,12 +102,13 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v: $(TOP_BUILD
 # record "fourth top route"); the route is then tried again with the wires of
 # the nets at each such pin destroyed too, three attempts at most. TOP_FINAL
 # names the database, DEF, SPEF and netlist that the stages after it read: by
-# default the trim stage's below; TOP_FINAL=$(TOP_BUILD)/finish/eco/final,
+# default the grid stage's below; TOP_FINAL=$(TOP_BUILD)/trim/eco/final,
+# $(TOP_BUILD)/finish/eco/final,
 # $(TOP_BUILD)/touchup/eco/final,
 # $(TOP_BUILD)/clock/eco/final,
 # $(TOP_BUILD)/eco/final or $(TOP_BUILD)/final (with signoff's -D stage=...)
 # takes another stage's.
-TOP_FINAL ?= $(TOP_BUILD)/trim/eco/final
+TOP_FINAL ?= $(TOP_BUILD)/grid/eco/final
 TOP_LYT    = $(dir $(TOP_FINAL))klayout.lyt
 TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
@@ -230,6 +231,17 @@ $(TOP_BUILD)/trim/eco/final.odb: $(TOP_BUILD)/trim/eco/repaired.odb $(TOP_BUILD)
 $(TOP_BUILD)/trim/eco/final.def $(TOP_BUILD)/trim/eco/final.spef $(TOP_BUILD)/trim/eco/final.v \
   $(TOP_BUILD)/trim/eco/route_drc.rpt: $(TOP_BUILD)/trim/eco/final.odb
 
+# The grid stage widens the top's M8 and M9 straps, which carry only power,
+# on the trim stage's routed database (top_eco_grid.tcl), so that no signal
+# wire changes, and writes the hand-off in grid/eco/.
+TOP_SOURCES_grid = flow/scripts/top_eco_grid.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+$(TOP_BUILD)/grid/eco/final.odb: $(TOP_BUILD)/trim/eco/final.odb $(TOP_BUILD)/stamps/grid.sha
+	NXR_BUILD=$(TOP_BUILD)/grid NXR_ECO_SOURCE=$(TOP_BUILD)/trim/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+	  NXR_THREADS=4 openroad -exit flow/scripts/top_eco_grid.tcl > $(TOP_BUILD)/grid.log 2>&1
+
+$(TOP_BUILD)/grid/eco/final.def $(TOP_BUILD)/grid/eco/final.spef $(TOP_BUILD)/grid/eco/final.v \
+  $(TOP_BUILD)/grid/eco/route_drc.rpt: $(TOP_BUILD)/grid/eco/final.odb
+
 # ----------------------------------------------------------------------------
 # Stream out
 # ----------------------------------------------------------------------------
@@ -245,6 +257,7 @@ TOP_GDS  = $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour
 # the GDS loses its vias with only a warning, so it is written into that
 # folder.
 $(TOP_LYT): $(TOP_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(dir $(TOP_FINAL))
 
