@@ -32,6 +32,7 @@ hop_leaf_flavours    nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0      
 branch_lift          nxr_ring  sign-off    +10.9     0       +3.6 (FF)   0         0       152,738 (die)
 leaf_split           nxr_ring  sign-off    +10.8     0       +3.6 (FF)   0         0       152,738 (die)
 skew_trim            nxr_ring  sign-off    +24.3     0       +3.7 (FF)   0         0       152,738 (die)
+grid_straps          nxr_ring  sign-off    +22.2     0       +3.6 (FF)   0         0       152,738 (die)
 ===================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -150,5 +151,13 @@ hold buffers on the hop inputs to LVT against flat setup; only the moved
 register's two nets were routed again. Sign-off ends OPEN on the well tool
 row alone, with setup +24.3 ps and hold +3.7 ps; the project's skew check
 reads 97.1 ps, insertion 567.4 ps and flat setup +5.0 ps, all within their
-limits, and the summed clock-buffer IR is still 1.659%. This top and its
-hop are the hand-off (run record "skew trim").
+limits, and the summed clock-buffer IR is still 1.659% (run record "skew
+trim").
+
+A grid stage after it widened the top's M8 and M9 straps, which carry only
+power, from 1.6 to 2.0 um on the routed database. The top's drop under hop
+6 fell from 8.35 to 7.25 mV, and the summed clock-buffer IR to 1.485%.
+Sign-off ends OPEN on the well tool row alone, with setup +22.2 ps, hold
++3.6 ps and IR 1.15%, DRC passing with the wider straps; every project
+check meets its limit (skew 97.8 ps, flat setup +6.6 ps). This top and its
+hop are the hand-off (run record "grid straps").

@@ -20,11 +20,11 @@ nxr_ring,core_area_um2,151758
 nxr_ring,die_area_um2,152738
 nxr_ring,excepted_endpoints,520
 nxr_ring,exceptions,28
-nxr_ring,hold_slack_ns,0.003691
+nxr_ring,hold_slack_ns,0.003634
 nxr_ring,max_delays_ns,15.9375
 nxr_ring,period_ns,0.9375
-nxr_ring,power_mw,272.568
-nxr_ring,setup_slack_ns,0.024251
+nxr_ring,power_mw,272.57
+nxr_ring,setup_slack_ns,0.022221
 nxr_ring,synth_cells,14193
 nxr_ring,timed_endpoints,55447
 nxr_ring,wire_length_um,431747

@@ -2,9 +2,9 @@
 
 Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chip, one of the chip's four rings. Eight identical hop partitions (`nxr_hop`, instances `u_hop0` to `u_hop7`) sit in a row, one per processor cluster, and the top level (`nxr_ring`) holds the two end turnarounds, the slot sequencer, the schedule loader behind a 32-bit AHB-Lite slave, the memory BIST of all 16 schedule SRAMs and an IEEE 1149.1 test access port. Each hop moves 7 lanes of 64 bits per direction every ring cycle (448 bits, 477.9 Gb/s at 1.0667 GHz), passing, dropping or copying each frame as its compiled schedule says. The design is implemented in ASAP7 at 0.9375 ns.
 
-![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/skew_trim_top.png)
+![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/grid_straps_top.png)
 
-The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "skew trim". The routed hop is shown in `doc/images/hop_flavour_trial.png` (run record "hop leaf flavours").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "grid straps". The routed hop is shown in `doc/images/hop_flavour_trial.png` (run record "hop leaf flavours").
 
 ## Status
 
@@ -12,10 +12,10 @@ The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGN
 
 The top level is not signed off yet:
 
-- It was rebuilt from synthesis with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"), routed again from the same global route with the trunk's guides moved up to M6 and M7 (run record "trunk on M6"), and rebuilt on the flavoured hop (run records "branch lift" and "leaf split"). `make top-eco` then runs four rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/` and `build/nxr_ring/finish/eco/`. A trim stage follows into `build/nxr_ring/trim/eco/` (run record "skew trim"): with the hops' register arrivals and the flat slack through the top's hold buffers read from the flat ring, `top_eco_trim.tcl` fits the top's ring registers into the window that the hops leave under the skew limit by the flavour of the clock cells above them, `top_eco_trim_setup.tcl` sets the hold buffers on the hop inputs to LVT where flat setup needs it and moves a register off a branch's own net, and only that register's two nets are routed again. The trim stage is the hand-off: the GDS, the views, the sign-off and the project checks read it.
-- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "skew trim"). Setup (+24.3 ps), hold (+3.7 ps), clock and signal slew, routing, DRC and IR all pass. The clock round gives a leaf whose far registers see more than sign-off's 60 ps of clock slew a copy of itself for them; the rebuild of the run record "branch lift" had failed there on three registers 84 um from their leaf (93.5 ps).
+- It was rebuilt from synthesis with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"), routed again from the same global route with the trunk's guides moved up to M6 and M7 (run record "trunk on M6"), and rebuilt on the flavoured hop (run records "branch lift" and "leaf split"). `make top-eco` then runs four rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/` and `build/nxr_ring/finish/eco/`. A trim stage follows into `build/nxr_ring/trim/eco/` (run record "skew trim"): with the hops' register arrivals and the flat slack through the top's hold buffers read from the flat ring, `top_eco_trim.tcl` fits the top's ring registers into the window that the hops leave under the skew limit by the flavour of the clock cells above them, `top_eco_trim_setup.tcl` sets the hold buffers on the hop inputs to LVT where flat setup needs it and moves a register off a branch's own net, and only that register's two nets are routed again. A grid stage then widens the top's M8 and M9 straps, which carry only power, from 1.6 to 2.0 um on the routed database into `build/nxr_ring/grid/eco/` (run record "grid straps"), so that no signal wire changes. The grid stage is the hand-off: the GDS, the views, the sign-off and the project checks read it.
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "grid straps"). Setup (+22.2 ps), hold (+3.6 ps), clock and signal slew, routing, DRC and IR (1.15%) all pass. The clock round gives a leaf whose far registers see more than sign-off's 60 ps of clock slew a copy of itself for them; the rebuild of the run record "branch lift" had failed there on three registers 84 um from their leaf (93.5 ps).
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
-- The project checks pass scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.7 ps), the ring insertion delay (567.4 ps, limit 600), the skew across partitions and turnarounds (97.1 ps, limit 100; 117.2 in the run record "leaf split") and flat setup and hold (+5.0 ps at SS, -19.0 before the trim; +3.7 ps at FF), and still miss the clock-buffer IR summed over both levels (1.659%, limit 1.6). The hop tree meets its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
+- Every project check passes: scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.8 ps), the ring insertion delay (568.0 ps, limit 600), the skew across partitions and turnarounds (97.8 ps, limit 100; 117.2 in the run record "leaf split"), flat setup and hold (+6.6 ps at SS, -19.0 before the trim; +3.6 ps at FF) and the clock-buffer IR summed over both levels (1.485%, limit 1.6; 1.659% before the grid stage). The hop tree meets its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
 - A trial of the clock balancing, on the branch `next` and apart from the hand-off (run record "clock balancing trial"): with the SRAMs clocked beside a leaf, the gated registers cut into compact leaves and every leaf padded to a common target, each hop's registers spread over 35.5 ps in the top (58.9 in the previous hand-off), the hops' registers alone skew 110.5 ps (127.7), and sign-off reads the hop's skew as 32.4 ps (43.2). A clock round that moves the west turnaround's gate feeds ahead of their tap brings the top's skew to 128.2 ps after that round, with the previous hand-off's hop (140.5 after all four rounds). The trial's hop does not sign off yet (scan-enable slew 0.330 ns against 0.32 on 11 pins, and its power no longer matches the record), and the top was not rebuilt on it.
 - A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the previous hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the previous hand-off's). In the previous hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. The top was rebuilt on this hop on the branch (run record "branch lift"): its clock round also lifts a branch of a tap's register tree onto the tap's own net where the tree stage fed leaves beside the tap the long way round, and after four ECO rounds it has no router marker, setup +10.9 ps and hold +3.6 ps in sign-off. The skew check reads 120.9 ps (140.5 on the previous hand-off), insertion 588.2 ps and flat setup -19.0 ps (-28.1), but sign-off fails the clock slew at TT on three registers 84 um from their leaf (93.5 ps against 60), and the summed clock-buffer IR is 1.659%. That top was not handed off; the next rebuild (run record "leaf split") is the hand-off.
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
@@ -31,22 +31,22 @@ The RTL is frozen (run record "RTL freeze"). The figures come from the runs name
 | Hop static IR drop at virus power | 0.6% | 0.33% | hop_leaf_flavours |
 | Hop utilization | 46% | 45.7% | hop_leaf_flavours |
 | Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 227.3 ps; skew 21.3 ps (sign-off) | hop_leaf_flavours |
-| SLVT share | at most 25% of cells | 11.05% in the hop, 2.95% in the top | skew_trim (`make checks`) |
-| Top sign-off | SIGNOFF PASS | OPEN: 27 groups pass; lvs (well row, a tool fault) open on its pending row | skew_trim |
-| Top setup, hold slack (sign-off) | 0 or more | +24.3 ps (SS; +10.8 in leaf_split), +3.7 ps (FF) | skew_trim |
-| Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 42.3 ps (was 93.5 in branch_lift), no pin over 0.32 ns | skew_trim |
-| Flat timing, both netlists and parasitics | 0 or more | setup +5.0 ps (SS; -19.0 in leaf_split, on the cluster inject inputs), hold +3.7 ps (FF) | skew_trim (`make checks`) |
-| Ring insertion from the corner pin | at most 600 ps | 567.4 ps with 5% OCV (587.3 in leaf_split), latest at `u_loader.word[10]`; the hops' registers up to 563.2 ps | skew_trim (`make checks`) |
-| Skew across partitions and turnarounds | at most 100 ps | 97.1 ps with OCV (117.2 in leaf_split); the hops alone 92.1 ps; trunk leaves 4.7 ps (limit 15) | skew_trim (`make checks`) |
-| Top static IR drop at virus power | 1.6% | 1.32% (8.35 mV; 15 x 4 bumps, 450 feed points a rail) | skew_trim |
-| Clock-buffer IR, both levels summed | at most 1.6% | 1.659% at a hop 6 clock cell, VDD (missed; top 8.35 mV + hop 2.10 mV); VSS 1.554%; top clock cells 0.96% | skew_trim (`make checks`) |
-| Top outline | about 4:1, channels at most 12 um | 3.63:1, channels 10.80 um, bands 10.26 um; 744.3 x 205.2 um | skew_trim (`make checks`) |
-| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | skew_trim (`make checks`) |
-| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | skew_trim (`make checks`) |
-| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | skew_trim (`make checks`) |
+| SLVT share | at most 25% of cells | 11.05% in the hop, 2.95% in the top | grid_straps (`make checks`) |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 groups pass; lvs (well row, a tool fault) open on its pending row | grid_straps |
+| Top setup, hold slack (sign-off) | 0 or more | +22.2 ps (SS; +10.8 in leaf_split), +3.6 ps (FF) | grid_straps |
+| Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 42.3 ps (was 93.5 in branch_lift), no pin over 0.32 ns | grid_straps |
+| Flat timing, both netlists and parasitics | 0 or more | setup +6.6 ps (SS; -19.0 in leaf_split, on the cluster inject inputs), hold +3.6 ps (FF) | grid_straps (`make checks`) |
+| Ring insertion from the corner pin | at most 600 ps | 568.0 ps with 5% OCV (587.3 in leaf_split), latest at `u_loader.u_request_sync.stage[0]` | grid_straps (`make checks`) |
+| Skew across partitions and turnarounds | at most 100 ps | 97.8 ps with OCV (117.2 in leaf_split); trunk leaves 4.8 ps (limit 15) | grid_straps (`make checks`) |
+| Top static IR drop at virus power | 1.6% | 1.15% (7.25 mV; 1.32% before the grid stage; 15 x 4 bumps, 450 feed points a rail) | grid_straps |
+| Clock-buffer IR, both levels summed | at most 1.6% | 1.485% at a hop 6 clock cell, VDD (top 7.25 mV + hop 2.10 mV; 1.659% before the grid stage); VSS 1.411%; top clock cells 0.90% | grid_straps (`make checks`) |
+| Top outline | about 4:1, channels at most 12 um | 3.63:1, channels 10.80 um, bands 10.26 um; 744.3 x 205.2 um | grid_straps (`make checks`) |
+| Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | grid_straps (`make checks`) |
+| BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | grid_straps (`make checks`) |
+| Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | grid_straps (`make checks`) |
 | Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
-| Top route | no overflow, no marker | global route 0 overflow; 0 router markers after the trim stage's route | skew_trim |
+| Top route | no overflow, no marker | global route 0 overflow; 0 router markers after the trim stage's route (the grid stage changes no signal wire) | grid_straps |
 
 The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
