@@ -131,3 +131,8 @@ row alone, and every project check meets its limit.
   widths of ``top_pdn.tcl`` stay 1.6 um, since a change there redoes every
   stage after it. A rebuild from the grid stage should take the 2.0 um
   there and drop this stage.
+- The grid stage's extraction and timing (21 lines) repeat those of
+  ``top_eco_route.tcl``, and its loading those of ``top_eco_trim.tcl``
+  (``duplicates --change``). They are not shared, since
+  ``top_eco_route.tcl`` is a source of every ECO round's route and a change
+  there redoes them.
