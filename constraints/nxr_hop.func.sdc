@@ -44,15 +44,17 @@ set ring_clock [at_mean_arrival ring_clk]
 # hop. Each hop gets 420 ps from its clock to a ring output pin and 420 ps from
 # a ring input pin through setup, the channel 10 ps and the clock skew between
 # neighbours 50 ps, which leaves 9.5 ps of the 909.5 ps after uncertainty.
+# Everything but the hop's own 420 ps lies outside the port: 937.5 - 28 - 420
+# = 489.5 ps.
 # At the fast corner the neighbour's register reaches its pin no sooner than
 # 20 ps after its clock, which may lead ours by 50 ps, so ring inputs are held
 # from -30 ps and ring outputs must hold for 20 ps.
 set ring_inputs  [get_ports {east_in_data* east_in_valid* west_in_data* west_in_valid*}]
 set ring_outputs [get_ports {east_out_data* east_out_valid* west_out_data* west_out_valid*}]
 
-set_input_delay  {*}$ring_clock -max 480 $ring_inputs
+set_input_delay  {*}$ring_clock -max 489.5 $ring_inputs
 set_input_delay  {*}$ring_clock -min -30 $ring_inputs
-set_output_delay {*}$ring_clock -max 480 $ring_outputs
+set_output_delay {*}$ring_clock -max 489.5 $ring_outputs
 set_output_delay {*}$ring_clock -min -20 $ring_outputs
 
 # ----------------------------------------------------------------------------

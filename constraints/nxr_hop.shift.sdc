@@ -43,15 +43,17 @@ set ring_clock [at_mean_arrival ring_clk]
 # Chain c leaves one hop at scan_out[c] and enters the next at scan_in[c]
 # through the south band. Each hop gets 4,000 ps from its clock to scan_out and
 # 4,000 ps from scan_in through setup, and the link between the hops 1,000 ps
-# with the 50 ps neighbour skew, so each side sees 5,000 ps.
+# with the 50 ps neighbour skew, which leaves 972 ps of the 9,972 ps after
+# uncertainty. Everything but the hop's own 4,000 ps lies outside the port:
+# 10,000 - 28 - 4,000 = 5,972 ps.
 # Hold follows the ring ports: inputs are held from -30 ps and outputs must
 # hold for 20 ps.
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$ring_clock -max 5000 $scan_inputs
+set_input_delay  {*}$ring_clock -max 5972 $scan_inputs
 set_input_delay  {*}$ring_clock -min -30  $scan_inputs
-set_output_delay {*}$ring_clock -max 5000 $scan_outputs
+set_output_delay {*}$ring_clock -max 5972 $scan_outputs
 set_output_delay {*}$ring_clock -min -20  $scan_outputs
 
 # ----------------------------------------------------------------------------
@@ -62,9 +64,9 @@ set_output_delay {*}$ring_clock -min -20  $scan_outputs
 set ring_inputs  [get_ports {east_in_data* east_in_valid* west_in_data* west_in_valid*}]
 set ring_outputs [get_ports {east_out_data* east_out_valid* west_out_data* west_out_valid*}]
 
-set_input_delay  {*}$ring_clock -max 480 $ring_inputs
+set_input_delay  {*}$ring_clock -max 489.5 $ring_inputs
 set_input_delay  {*}$ring_clock -min -30 $ring_inputs
-set_output_delay {*}$ring_clock -max 480 $ring_outputs
+set_output_delay {*}$ring_clock -max 489.5 $ring_outputs
 set_output_delay {*}$ring_clock -min -20 $ring_outputs
 
 set cluster_inputs  [get_ports {inject_data* inject_valid*}]

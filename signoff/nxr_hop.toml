@@ -27,19 +27,19 @@ sdc  = ["constraints/nxr_hop.shift.sdc"]
 # cluster budget, the channel between hops and the neighbour skew.
 [[timing.port]]
 name      = "east_in_*"
-input_ns  = [-0.03, 0.48]
+input_ns  = [-0.03, 0.4895]
 
 [[timing.port]]
 name      = "west_in_*"
-input_ns  = [-0.03, 0.48]
+input_ns  = [-0.03, 0.4895]
 
 [[timing.port]]
 name      = "east_out_*"
-output_ns = [-0.02, 0.48]
+output_ns = [-0.02, 0.4895]
 
 [[timing.port]]
 name      = "west_out_*"
-output_ns = [-0.02, 0.48]
+output_ns = [-0.02, 0.4895]
 
 [[timing.port]]
 name      = "inject_*"
@@ -52,12 +52,12 @@ output_ns = [0.0, 0.48]
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [-0.03, 5.0]
+input_ns  = [-0.03, 5.972]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [-0.02, 5.0]
+output_ns = [-0.02, 5.972]
 
 [[timing.port]]
 name      = "*"
