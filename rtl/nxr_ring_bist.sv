@@ -175,18 +175,49 @@ module nxr_ring_bist
   // ----------------------------------------------------------------------------
   // Result snapshot
   // ----------------------------------------------------------------------------
-  // The snapshot and result_done are stable from the toggle on, which lets the
-  // TAP copy them after synchronizing only the toggle.
+  // The TAP copies the snapshot when it sees the toggle change with
+  // result_done high, each through its own synchronizer. The snapshot is not
+  // reset and is loaded only at the end of a BIST, and result_done moves two
+  // cycles ahead of the toggle at the end of a BIST and at a ring reset, so
+  // nothing that the TAP copies changes while the copy can be enabled.
+  logic [1:0] toggle_delay;
+  logic       done_previous;
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      result_fail <= fail;
+      result_pass <= ~|fail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_fail   <= '0;
-      result_pass   <= 1'b0;
-      result_done   <= 1'b0;
-      result_toggle <= 1'b0;
+      result_done <= 1'b0;
     end else if (done) begin
-      result_fail   <= fail;
-      result_pass   <= ~|fail;
-      result_done   <= 1'b1;
+      result_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_delay <= '0;
+    end else begin
+      toggle_delay <= {toggle_delay[0], done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_previous <= result_done;
+  end
+
+  // The ring reset clears the toggle only once result_done has been low for
+  // two cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (!result_done && !done_previous) begin
+        result_toggle <= 1'b0;
+      end
+    end else if (toggle_delay[1]) begin
       result_toggle <= ~result_toggle;
     end
   end

@@ -166,10 +166,10 @@ module nxr_ring_loader
             decode_rdata = 32'(step_last);
           end
           REG_STATUS: begin
-            decode_rdata = 32'({bist_pass, bist_done, running, state});
+            decode_rdata = 32'({bist_pass & bist_done, bist_done, running, state});
           end
           default: begin
-            decode_rdata = 32'(bist_fail);
+            decode_rdata = 32'(bist_done ? bist_fail : '0);
           end
         endcase
       end
@@ -235,11 +235,11 @@ module nxr_ring_loader
     end
   end
 
+  // The fabric side copies the response up to two of its cycles after the
+  // acknowledge, even when a ring reset has cleared the acknowledge since, so
+  // the ring reset leaves the response as it is.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else if (respond) begin
+    if (respond) begin
       response_rdata <= respond_rdata;
       response_error <= respond_error;
     end

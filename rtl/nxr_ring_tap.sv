@@ -114,6 +114,7 @@ module nxr_ring_tap #(
   logic ready_sync;
   logic refused_sync;
   logic toggle_sync;
+  logic done_sync;
 
   nxr_sync #(
     .STAGES (2)
@@ -139,12 +140,21 @@ module nxr_ring_tap #(
     .q   (toggle_sync)
   );
 
+  nxr_sync #(
+    .STAGES (2)
+  ) u_done_sync (
+    .clk (tck),
+    .d   (result_done),
+    .q   (done_sync)
+  );
+
   // ----------------------------------------------------------------------------
   // BIST status
   // ----------------------------------------------------------------------------
-  // A change of the toggle copies the ring snapshot, which is stable from the
-  // toggle on. A change that comes from a ring reset has result_done low and
-  // leaves the copy as it was.
+  // A change of the toggle with the done flag high copies the ring snapshot,
+  // which is stable from the toggle on. The done flag rises before the toggle
+  // changes at the end of a BIST and falls before it at a ring reset, so a
+  // change that comes from a ring reset leaves the copy as it was.
   logic              toggle_previous;
   logic              status_done;
   logic              status_pass;
@@ -160,7 +170,7 @@ module nxr_ring_tap #(
       status_done <= 1'b0;
       status_pass <= 1'b0;
       status_fail <= '0;
-    end else if ((toggle_sync != toggle_previous) && result_done) begin
+    end else if ((toggle_sync != toggle_previous) && done_sync) begin
       status_done <= 1'b1;
       status_pass <= result_pass;
       status_fail <= result_fail;

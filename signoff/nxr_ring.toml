@@ -118,12 +118,12 @@ modes  = ["func"]
 reason = "asynchronous ring reset, released through the ring reset synchronizer"
 
 # Two-flop synchronizers: the loader's request and acknowledge, the BIST result
-# toggle, the TAP's BIST request and refusal, and the ring-ready level (the
-# last bit of the reset counter) into the fabric and TAP domains.
+# toggle and done flag, the TAP's BIST request and refusal, and the ring-ready
+# level (the last bit of the reset counter) into the fabric and TAP domains.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.request", "u_loader.ack", "u_bist.result_toggle", "u_sequencer.tap_refused",
-          "u_tap.bist_request", "u_reset.count[5]"]
+from   = ["u_ahb_slave.request", "u_loader.ack", "u_bist.result_toggle", "u_bist.result_done",
+          "u_sequencer.tap_refused", "u_tap.bist_request", "u_reset.count[5]"]
 reason = "handshake and level signals between the ring, fabric and TAP clocks, each through a two-flop synchronizer"
 
 # Held data of the two handshakes, captured on the synchronized edge.
@@ -137,28 +137,20 @@ reason = "held by the AHB slave from request to acknowledge; the loader captures
 scheme = "qualified"
 from   = ["u_loader.response_rdata", "u_loader.response_error"]
 to     = ["u_ahb_slave.hrdata", "u_ahb_slave.error_q"]
-reason = "held by the loader until the request is withdrawn; the slave captures them on the synchronized acknowledge"
+reason = "loaded in the edge that raises the acknowledge and held, with no ring reset, until the loader takes its next request; the slave captures them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bist.result_pass", "u_bist.result_fail"]
 to     = ["u_tap.status_pass", "u_tap.status_fail"]
-reason = "held from before the BIST result toggle flips; the TAP captures them when the synchronized toggle changes"
+reason = "loaded only at the end of a BIST, two ring cycles before the toggle flips, and not reset; the TAP captures them when the synchronized toggle changes with the synchronized done flag high"
 
-# The done flag also enters the capture enable beside the synchronized toggle.
-[[crossing]]
-scheme = "other"
-from   = ["u_bist.result_done"]
-to     = ["u_tap.status_done", "u_tap.status_fail", "u_tap.status_pass"]
-reason = "result_done is set before the result toggle flips and stays set until the next BIST starts, so it is stable whenever the synchronized toggle enables the capture"
-
-# IEEE 1149.1 resets the TAP controller asynchronously; TCK is stopped while
-# tap_trst_n is released.
+# The TAP reset acts on the TAP's own flops at any time.
 [[crossing]]
 scheme = "other"
 from   = ["tap_trst_n"]
 to     = ["u_tap.bist_request", "u_tap.ir", "u_tap.tdo", "u_tap.tstate"]
-reason = "asynchronous TAP reset of the TAP's own flops, released while TCK is stopped as IEEE 1149.1 requires"
+reason = "in Test-Logic-Reset every flop that tap_trst_n clears loads its reset value again, except bit 0 of the controller state, which a low TMS sets for Run-Test/Idle, so a release close to a TCK edge leaves the controller in one of those two states and the other flops at their reset values; the interface acts only on the first rising TCK edge at least 5 ns after the release, and the release wire is bounded to 5 ns"
 
 # ----------------------------------------------------------------------------
 # Unread inputs

@@ -1329,6 +1329,33 @@ module nxr_ring_tb;
     cycles = int'(xr[0].end_ring - xr[0].start_ring);
   endtask
 
+  // Ring reset falling the given ring cycles after the address phase in flight
+  task automatic cut_after_address(int cycles);
+    wait (dut_data_phase);
+    ring_wait(cycles);
+    ring_reset_pulse(RING_RESET_MIN);
+  endtask
+
+  // A ring-side transfer cut by a ring reset still answers within the bound
+  task automatic check_cut_waits(string what);
+    if (xr[0].waits < RING_WAIT_MIN || xr[0].waits > ring_wait_max()) begin
+      fail($sformatf("%s: %0d cycles of HREADYOUT low, expected %0d to %0d", what, xr[0].waits, RING_WAIT_MIN,
+                     ring_wait_max()));
+    end
+  endtask
+
+  // A read cut by a ring reset answers ERROR, or OKAY with the data
+  task automatic check_cut_read(string what, bit [31:0] expected, ref int answered);
+    check_cut_waits(what);
+    if (!xr[0].err) begin
+      answered++;
+      if (xr[0].rdata !== expected) begin
+        fail($sformatf("%s: OKAY with %08h after %0d wait cycles, expected %08h or ERROR", what, xr[0].rdata,
+                       xr[0].waits, expected));
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // Decode sweep
   // ----------------------------------------------------------------------------
@@ -1587,6 +1614,7 @@ module nxr_ring_tb;
     int        refused;
     int        length;
     int        trials;
+    int        answered;
     bit [31:0] value;
     bit [31:0] old_half;
     bit [63:0] old_word;
@@ -1694,6 +1722,59 @@ module nxr_ring_tb;
       probe_until_ready(0, WEST, 33, refused);
     end
     after_ring_reset("after resets in STATUS reads");
+
+    // reset in each ring cycle of a window read in IDLE
+    write_word(7, EAST, 178, {32'h1FD2_9697, $urandom()});
+    window_read(7, EAST, 178, 1);
+    length   = int'(xr[0].end_ring - xr[0].start_ring);
+    answered = 0;
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      fork
+        begin
+          xf[0] = xfer(1'b0, window_address(7, EAST, 178, 1), $urandom(), 3'd2);
+          ahb_run(1);
+        end
+        cut_after_address(offset);
+      join
+      check_cut_read($sformatf("window read cut %0d ring cycles after its address phase", offset), 32'h1FD2_9697,
+                     answered);
+      wait_ready("after a ring reset in a window read");
+      window_read(7, EAST, 178, 1);
+    end
+    $display("window reads cut by a ring reset at 0 to %0d ring cycles: %0d answered OKAY", length + 2, answered);
+    if (answered == 0 || answered > length + 2) begin
+      fail("the window read sweep does not reach from a cut access to an answered one");
+    end
+    after_ring_reset("after resets in window reads");
+    read_word(7, EAST, 178);
+
+    // the same for STEP, rewritten before each read since the ring reset sets it to 255
+    reg_read(REG_STEP, RING, 32'(STEP_RESET), 32'hFFFF_FFFF, value);
+    length   = int'(xr[0].end_ring - xr[0].start_ring);
+    answered = 0;
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      step_last_reg = 1 + (37 * offset) % 253;
+      reg_write(REG_STEP, {24'($urandom()), 8'(step_last_reg)}, RING, 1'b0);
+      fork
+        begin
+          xf[0] = xfer(1'b0, REG_STEP, $urandom(), 3'd2);
+          ahb_run(1);
+        end
+        cut_after_address(offset);
+      join
+      check_cut_read($sformatf("STEP read cut %0d ring cycles after its address phase", offset), 32'(step_last_reg),
+                     answered);
+      step_last_reg = STEP_RESET;
+      wait_ready("after a ring reset in a STEP read");
+      if (offset % 8 == 0) begin
+        after_ring_reset($sformatf("after a ring reset %0d cycles into a STEP read", offset));
+      end
+    end
+    $display("STEP reads cut by a ring reset at 0 to %0d ring cycles: %0d answered OKAY", length + 2, answered);
+    if (answered == 0 || answered > length + 2) begin
+      fail("the STEP read sweep does not reach from a cut access to an answered one");
+    end
+    after_ring_reset("after resets in STEP reads");
     restart_traffic(3);
     stop_and_wait();
   endtask
@@ -2119,10 +2200,97 @@ module nxr_ring_tb;
   // ----------------------------------------------------------------------------
   // tap_bist_survives_reset
   // ----------------------------------------------------------------------------
+  // DONE, PASS and FAIL of the BIST register
+  localparam bit [20:0] COPY_FIELDS = 21'h1F_FFEC;
+
+  // TAP copy cleared in Test-Logic-Reset, then the BIST register selected
+  task automatic tap_clear_copy();
+    repeat (5) begin
+      tap_push(1, 0);
+    end
+    tap_push(0, 0);
+    tap_flush();
+    tap_ir(IR_BIST);
+  endtask
+
+  // BIST from AHB while the TAP captures the BIST register over and over.
+  // With cut_at < 0 the BIST runs undisturbed and refused window reads find
+  // its end, else the ring reset falls cut_at ring cycles after the address
+  // phase of the start.
+  task automatic bist_under_capture(longint cut_at, ref longint refused_at, ref longint taken_at,
+                                    output bit loaded, output bit [20:0] last_copy);
+    bit [20:0] seen;
+    bit [20:0] copy;
+    longint    started;
+    int        captures;
+    int        captures_until;
+
+    xf[0] = xfer(1'b1, REG_CTRL, CTRL_BIST | (32'($urandom()) << 3), 3'd2);
+    ahb_run(1);
+    check_answer("CTRL BIST under TAP captures", RING, 1'b0, 0);
+    started        = xr[0].start_ring;
+    captures       = 0;
+    captures_until = 1 << 30;
+    loaded         = 1'b0;
+    fork
+      begin
+        if (cut_at < 0) begin
+          refused_at = -1;
+          ring_wait_until(started + BIST_MIN_CYCLES - 100);
+          do begin
+            xf[0] = xfer(1'b0, window_address(3, WEST, 90, 0), $urandom(), 3'd2);
+            ahb_run(1);
+            if (xr[0].err) begin
+              refused_at = xr[0].start_ring - started;
+            end
+          end while (xr[0].err && ring_cycle < started + BIST_MAX_CYCLES + 400);
+          taken_at = xr[0].start_ring - started;
+          if (xr[0].err || xr[0].rdata !== 32'h0) begin
+            fail($sformatf("window read after a BIST: %s with %08h, expected OKAY with 0", xr[0].err ? "ERROR" : "OKAY",
+                           xr[0].rdata));
+          end
+          // the capture after the one in flight starts over 5 TCK edges after the end
+          captures_until = captures + 2;
+          model.bist_clear();
+          bist_done_exp = 1'b1;
+          bist_pass_exp = 1'b1;
+          check_status(STATE_IDLE, 0, "after a BIST under TAP captures");
+        end else begin
+          ring_wait_until(started + cut_at);
+          ring_reset_pulse(RING_RESET_MIN);
+          wait_ready("after a ring reset at the end of a BIST");
+          captures_until = captures + 2;
+          after_ring_reset($sformatf("after a ring reset %0d ring cycles after a BIST start", cut_at));
+        end
+      end
+      begin
+        // the copy is cleared while the BIST runs, long before it ends
+        tap_clear_copy();
+        while (captures < captures_until) begin
+          tap_bist(1'b0, 21'h0, 21'h11, seen);
+          captures++;
+          copy = seen & COPY_FIELDS;
+          if (copy !== 21'h0 && copy !== bist_capture(1'b0, 1'b1, 1'b1, 1'b0, 16'h0)) begin
+            fail($sformatf("TAP capture of the BIST copy, ring reset %0d ring cycles after the start: DONE %0b PASS %0b FAIL %04h, expected all 0 or DONE 1 PASS 1 FAIL 0",
+                           cut_at, seen[2], seen[3], seen[20:5]));
+          end
+          loaded    = loaded | seen[2];
+          last_copy = copy;
+        end
+      end
+    join
+  endtask
+
   task automatic run_tap_bist_survives_reset();
     bit [31:0] value;
     bit [20:0] seen;
     int        refused;
+    bit [20:0] copy;
+    bit        loaded;
+    int        kept;
+    int        trials;
+    longint    refused_at;
+    longint    taken_at;
 
     start_up();
     tap_ir(IR_BIST);
@@ -2183,6 +2351,34 @@ module nxr_ring_tb;
 
     // every select code of every field at two more hops
     sweep_middle_hops('{2, 6});
+
+    // ring reset across the end of a BIST, from a TAP copy cleared before each BIST
+    bist_under_capture(-1, refused_at, taken_at, loaded, copy);
+    if (copy !== bist_capture(1'b0, 1'b1, 1'b1, 1'b0, 16'h0)) begin
+      fail($sformatf("TAP copy after an undisturbed BIST: %06h, expected DONE 1 PASS 1 FAIL 0", copy));
+    end
+    if (refused_at < 0) begin
+      fail($sformatf("BIST already over at the first read, %0d ring cycles after its start", taken_at));
+      refused_at = taken_at;
+    end
+
+    // The first reset falls 4 cycles before the last refused read, so it
+    // cancels the BIST, which must leave the copy cleared.
+    kept   = 0;
+    trials = 0;
+    for (longint offset = refused_at - 4; offset <= taken_at + 40; offset += 10) begin
+      bist_under_capture(offset, refused_at, taken_at, loaded, copy);
+      trials++;
+      if (copy != 21'h0) begin
+        kept++;
+      end
+      if (loaded && offset <= refused_at - 4) begin
+        fail($sformatf("BIST cancelled by a ring reset %0d ring cycles after its start loaded the TAP copy", offset));
+      end
+    end
+    $display("%0d ring resets from %0d ring cycles after a BIST start, every 10 (running at %0d, ended by %0d): TAP copy kept the result %0d times",
+             trials, refused_at - 4, refused_at, taken_at, kept);
+    forget_all();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2199,6 +2395,8 @@ module nxr_ring_tb;
     bit [31:0] value;
     bit [63:0] old_word;
     bit        cut;
+    string     access;
+    string     what;
 
     start_up();
 
@@ -2245,6 +2443,45 @@ module nxr_ring_tb;
         read_word(spots[(index + offset) % 16][0], spots[(index + offset) % 16][1], spots[(index + offset) % 16][2]);
       end
     end
+
+    // window write and read refused in RUN, cut in each ring cycle
+    write_word(2, EAST, 5, 64'h1111_1111_2222_2222);
+    for (int write = 1; write >= 0; write--) begin
+      access = "read";
+      if (write) begin
+        access = "write";
+      end
+      arm(1'b0);
+      check_status(STATE_RUN, 0, "armed with no step_sync");
+      xf[0] = xfer(1'(write), window_address(2, EAST, 5, 0), 32'hDEAD_BEEF, 3'd2);
+      ahb_run(1);
+      check_answer({"window ", access, " in RUN"}, RING, 1'b1, 0);
+      length = int'(xr[0].end_ring - xr[0].start_ring);
+      reg_write(REG_CTRL, CTRL_STOP, RING, 1'b0);
+      model.disarm();
+      for (int offset = 0; offset <= length + 2; offset++) begin
+        arm(1'b0);
+        fork
+          begin
+            xf[0] = xfer(1'(write), window_address(2, EAST, 5, 0), 32'hDEAD_BEEF, 3'd2);
+            ahb_run(1);
+          end
+          cut_after_address(offset);
+        join
+        what = $sformatf("window %s refused in RUN, cut %0d ring cycles after its address phase", access, offset);
+        check_cut_waits(what);
+        if (!xr[0].err) begin
+          fail($sformatf("%s: OKAY with HRDATA %08h, expected ERROR", what, xr[0].rdata));
+        end
+        wait_ready("after a ring reset in a refused window access");
+        if (write) begin
+          read_word(2, EAST, 5);
+        end else begin
+          window_read(2, EAST, 5, 0);
+        end
+      end
+    end
+    after_ring_reset("after resets in refused window accesses");
   endtask
 
   // ----------------------------------------------------------------------------
