@@ -99,8 +99,10 @@ module nxr_ring_sequencer
   assign ahb_claim  = load_begin | arm | bist_go | step_write;
   assign tap_accept = tap_rise & (owner == IDLE) & ~ahb_claim;
 
+  // The TAP samples the refusal up to three TCK cycles late, so only the
+  // request's fall clears it, not the ring reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || !tap_request_sync) begin
+    if (!tap_request_sync) begin
       tap_refused <= 1'b0;
     end else if (tap_rise && !tap_accept) begin
       tap_refused <= 1'b1;
