@@ -159,9 +159,12 @@ After STOP is accepted while the ring runs, the ring completes whole steps.
 The last slot executed is slot N-1, at every hop in the same cycle. If it
 belongs to step m, the last drop is sampled by the clusters at edge
 t0 + 14 + (m+1)*N, and every later cycle has every drop valid bit at 0. The
-step in which the ring stops depends on the clock crossing and is not fixed.
-Frames still in flight at that point are discarded. STATUS reads IDLE only
-after every hop has stopped and the control pipeline has drained.
+ring domain takes STOP at a ring_clk edge between the address phase of the
+CTRL write and its OKAY, and every hop samples ``slot_run`` 0 nine ring_clk
+cycles later. The ring stops after the first step m whose edge e0 + (m+1)*N
+comes at or after the edge at which the hops sample ``slot_run`` 0. Frames
+still in flight at that point are discarded. STATUS reads IDLE only after
+every hop has stopped and the control pipeline has drained.
 
 
 3. AHB-Lite slave
@@ -201,7 +204,7 @@ Address          Name        Side    Access                      Reset value
 0x0000           ID          fabric  read only                   constant
 0x0004           FSTATUS     fabric  read only                   follows the ring
 0x0010           CTRL        ring    write only
-0x0014           STEP        ring    read and write, IDLE only   0x0000_00FF
+0x0014           STEP        ring    read, write in IDLE only    0x0000_00FF
 0x0018           STATUS      ring    read only                   0x0000_0000
 0x001C           BIST_FAIL   ring    read only                   0x0000_0000
 0x8000-0xFFFF    window      ring    read and write, IDLE only   not reset
@@ -222,18 +225,21 @@ CTRL         1        STOP        Stop the ring at the end of a step
 CTRL         2        BIST        Start the memory BIST
 STEP         7:0      LAST        Last slot of the step, N-1
 STATUS       1:0      STATE       Owner state: 0 IDLE, 1 LOAD, 2 BIST, 3 RUN
-STATUS       2        RUNNING     Slots are advancing
+STATUS       2        RUNNING     The sequencer's copy of the slot counter is advancing
 STATUS       3        BIST_DONE   A BIST has ended since the ring reset
-STATUS       4        BIST_PASS   The last BIST found no fault
-BIST_FAIL    15:0     FAIL        Fail flags of the last BIST: bit 2K hop K east SRAM,
-                                  bit 2K+1 hop K west SRAM
+STATUS       4        BIST_PASS   The last BIST that ended found no fault
+BIST_FAIL    15:0     FAIL        Fail flags of the last BIST that ended: bit 2K hop K
+                                  east SRAM, bit 2K+1 hop K west SRAM
 ===========  =======  ==========  =========================================================
 
 A write to CTRL must set exactly one of bits 2:0. A write with none or more
 than one of them set answers with ERROR. STATE never reads LOAD on AHB,
 because the slave serves one transfer at a time and a read of STATUS is not a
 window access. RUNNING is 0 while the ring is armed and waiting for
-``step_sync``.
+``step_sync``. It follows the sequencer's copy of the slot counter, which
+starts at edge t0 + 3 and runs 8 ring_clk cycles ahead of the hops' counters.
+RUNNING therefore falls 8 cycles before the hops stop, and STATE stays RUN
+until the pipeline has drained.
 
 3.3 Schedule window
 -------------------
@@ -298,9 +304,12 @@ that it cancels a running BIST (section 5.2).
 4.1 Instructions and registers
 ------------------------------
 
-The TAP follows IEEE 1149.1. The instruction register is 4 bits wide, captures
-0001 and is shifted least significant bit first, as is every data register.
-The instructions are listed below.
+The TAP controller, the instruction register and the BYPASS and IDCODE
+instructions follow IEEE 1149.1. There is no boundary-scan register, so
+EXTEST, SAMPLE and PRELOAD are not provided and their codes select the bypass
+register. The instruction register is 4 bits wide, captures 0001 and is
+shifted least significant bit first, as is every data register. The
+instructions are listed below.
 
 ===========  ===========  =====  =====================================================
 Instruction  Code         Bits   Data register
@@ -352,19 +361,23 @@ REFUSED stays 1 until REQUEST is written 0. REQUEST, REFUSED and the TAP copy
 of the results (DONE, PASS, FAIL) are 0 after ``tap_trst_n`` and whenever the
 TAP controller is in Test-Logic-Reset.
 
-The TAP copy is loaded from the ring domain each time a BIST ends, and is
-never a mix of two results. A ring reset clears the results in the ring
-domain. The TAP copy then either keeps its last value or shows the cleared
-results (DONE, PASS and FAIL all 0).
+The TAP copy is loaded from the ring domain each time a BIST ends while TCK
+runs, and is never a mix of two results. A ring reset clears the results that
+AHB reads (section 3.2) and leaves the TAP copy as it is. A BIST that ends
+less than 5 TCK cycles before ``ring_rst_n`` falls may or may not reach the
+TAP copy, which then holds either its result or the one before it. If two or
+more BISTs end while TCK is stopped, the TAP copy may keep an older result.
 
 4.3 TAP timing
 --------------
 
 A change in the ring domain (RING_READY, the end of a BIST) is seen by every
-Capture-DR at least 5 rising TCK edges later. A refusal is seen by every
-Capture-DR at least 6 TCK cycles after the Update-DR that wrote the 1. TDO is
-updated at every falling TCK edge. In Shift-IR and Shift-DR it shows bit 0 of
-the selected register, and otherwise it is 0.
+Capture-DR at least 5 rising TCK edges later, counted up to the rising edge
+that leaves Capture-DR. A refusal is seen by every Capture-DR at least 6 TCK
+cycles after the Update-DR that wrote the 1, counted from the rising edge that
+enters Update-DR. TDO is updated at every falling TCK edge. In Shift-IR and
+Shift-DR it shows bit 0 of the selected register, and otherwise it is 0. TCK
+may be stopped at 0 or at 1 in any state.
 
 
 5. Owner states and requests
@@ -407,18 +420,22 @@ follows.
 =================================  ==================================================================
 Case                               Outcome
 =================================  ==================================================================
-AHB and TAP requests in IDLE       An AHB window access, ARM, BIST start or STEP write and a TAP
-                                   REQUEST 0-to-1 change are never both served. In the same ring
-                                   cycle the AHB request wins and the TAP request is refused.
+AHB and TAP requests in IDLE       If an AHB window access, ARM, BIST start or STEP write and a
+                                   TAP REQUEST 0-to-1 change reach the ring domain in the same ring
+                                   cycle, the AHB request wins and the TAP request is refused.
                                    Otherwise they are served in the order in which the ring domain
                                    sees them, and a request that finds the state taken is refused.
 AHB reads and TAP requests         A read of STEP, STATUS, BIST_FAIL or FSTATUS and a TAP request
                                    or capture are independent, and their order is free.
 AHB and TAP on the BIST results    A read of BIST_DONE, BIST_PASS or BIST_FAIL and a capture of
                                    DONE, PASS or FAIL both read the same results without changing
-                                   them. The TAP copy lags by the crossing (section 4.3).
+                                   them. The TAP copy lags by the crossing (section 4.3), and keeps
+                                   the results that a ring reset clears for AHB (section 4.2).
 ARM and ``step_sync``              Once ARM is answered OKAY, the next ``step_sync`` starts the step.
-                                   A ``step_sync`` sampled before that may or may not start it.
+                                   A ``step_sync`` sampled before that may or may not start it, and
+                                   nothing tells the clusters which pulse started the ring, so the
+                                   system gives no ``step_sync`` from the address phase of the ARM
+                                   write until its OKAY.
 ``step_sync`` while running        Ignored. Slots go on as counted from the starting pulse.
 STOP and ``step_sync``             While waiting, their order is free. Either no step runs, or the
                                    ring runs whole steps and stops as in section 2.4.
@@ -444,14 +461,16 @@ table gives what is seen during each reset and in the first cycle after it.
 ==============  ===========================================  ===============================================
 Reset           During the reset                             First cycle after
 ==============  ===========================================  ===============================================
-``ring_rst_n``  Every drop valid bit is 0 from at most 16     RING_READY rises once the reset has reached every
-                ring_clk cycles after ``ring_rst_n`` falls.   hop and the readback path. A ring-side access whose
-                Inject and ``step_sync`` are ignored.         address phase is sampled in the first fab_clk
-                RING_READY falls within 6 ring_clk cycles.    cycle in which FSTATUS.RING_READY reads 1 is
-                Ring-side AHB accesses answer with ERROR      taken and done. Ring-side registers hold their
-                once FSTATUS.RING_READY reads 0. ID and       reset values, the state is IDLE and the schedule
-                FSTATUS answer as usual. The TAP works and    words are unchanged. A TAP REQUEST that is 1
-                captures RING_READY 0.                        starts nothing until written 0 and then 1.
+``ring_rst_n``  Every drop valid bit is 0 from at most 16     RING_READY rises at the 36th or 37th ring_clk
+                ring_clk cycles after ``ring_rst_n`` falls.   edge after ``ring_rst_n`` rises, once the reset
+                Inject and ``step_sync`` are ignored.         has reached every hop and the readback path. A
+                RING_READY falls within 6 ring_clk cycles.    ring-side access whose address phase is sampled
+                Ring-side AHB accesses answer with ERROR      in the first fab_clk cycle in which
+                once FSTATUS.RING_READY reads 0. ID and       FSTATUS.RING_READY reads 1 is taken and done.
+                FSTATUS answer as usual. The TAP works and    Ring-side registers hold their reset values, the
+                captures RING_READY 0.                        state is IDLE and the schedule words are
+                                                              unchanged. A TAP REQUEST that is 1 starts
+                                                              nothing until written 0 and then 1.
 ``fab_rst_n``   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0,         The transfer whose address phase is in the first
                 ``ahb_hrdata`` 0, no transfer is taken. The   cycle with ``fab_rst_n`` high is taken. A
                 ring, a running BIST and the TAP go on. A     ring-side access waits until the ring domain has
