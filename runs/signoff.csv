@@ -2,18 +2,18 @@ name,figure,value
 nxr_hop,bench_hop_bits_per_cycle,448
 nxr_hop,bench_virus_end_ns,4340
 nxr_hop,bench_virus_start_ns,498
-nxr_hop,cell_area_um2,4417.29
+nxr_hop,cell_area_um2,4416.17
 nxr_hop,core_area_um2,12856.5
 nxr_hop,die_area_um2,13959.5
 nxr_hop,excepted_endpoints,0
 nxr_hop,exceptions,2
-nxr_hop,hold_slack_ns,0.011231
+nxr_hop,hold_slack_ns,0.013881
 nxr_hop,period_ns,0.9375
-nxr_hop,power_mw,32.9099
-nxr_hop,setup_slack_ns,0.04251
+nxr_hop,power_mw,32.8028
+nxr_hop,setup_slack_ns,0.02849
 nxr_hop,synth_cells,24007
 nxr_hop,timed_endpoints,19814
-nxr_hop,wire_length_um,329128
+nxr_hop,wire_length_um,329132
 nxr_ring,bench_hop_bits_per_cycle,448
 nxr_ring,cell_area_um2,4249.94
 nxr_ring,core_area_um2,151758

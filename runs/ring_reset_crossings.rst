@@ -1,0 +1,120 @@
+================================
+Run record: ring reset crossings
+================================
+
+1. Cause and fix
+================
+
+Three registers of the top were cleared by the ring reset while another
+clock domain could still be copying them.
+
+- The loader loads ``response_rdata`` and ``response_error`` in the edge
+  that raises ``ack``. The internal ring reset cleared the response and
+  ``ack`` in one edge, but the fabric side's two-flop synchronizer still
+  showed ``ack`` high for up to two fab_clk edges, so the slave copied the
+  cleared response in S_ACK and ended S_DRAIN with OKAY. A window read of
+  0xF594 in IDLE cut 27 to 31 ring cycles after its address phase answered
+  OKAY with 0x0000_0000 after 14 wait states, a STEP read cut 5 cycles after
+  it answered OKAY with 0, and window accesses refused in RUN and cut 6 to 8
+  cycles after them answered OKAY (a write answered OKAY that was never
+  done). The response registers now keep no reset.
+- The BIST result snapshot, ``result_done`` and the done toggle were all
+  cleared by the ring reset at any time, and the TAP used ``result_done`` in
+  its copy enable without a synchronizer. A ring reset within the setup and
+  hold of the TAP's copy edge could leave some copy flops with the result and
+  others cleared (DONE 1 with PASS 0 and FAIL 0). The snapshot now keeps no
+  reset and is loaded only at the end of a BIST. ``result_done`` is set in
+  that edge and the toggle changes two cycles later; a ring reset clears
+  ``result_done`` at once and the toggle only after ``result_done`` has been
+  low for two cycles. The TAP synchronizes ``result_done`` through its own
+  two flops and copies on a toggle change with it high. STATUS and
+  BIST_FAIL still read 0 after a ring reset, because the loader gates the
+  pass and fail flags with ``result_done``.
+- The sequencer's ``tap_refused`` level was cleared by the ring reset as well
+  as by the request's fall. The TAP samples it through its synchronizer up
+  to three TCK cycles late, so a ring reset soon after a refusal could clear
+  it before the TAP saw it. Only the request's fall clears it now.
+
+No other register that a ring reset clears is read by another domain except
+through a synchronizer of its own as a single level (``ack``, ring ready),
+which the handshakes already expect to fall with the reset.
+
+The sign-off waivers of these crossings (``signoff/nxr_ring.toml``) give the
+reasons that now hold. ``result_done`` is in the synchronizer list, in place
+of the "other" entry whose reason was false, and the ``tap_trst_n`` entry
+gives why a release close to a TCK edge is safe, in place of a TCK stop that
+IEEE 1149.1 does not require.
+
+The hop's port budgets did not add up to the period. With 480 ps outside a
+ring port and 28 ps of uncertainty, a hop was allowed 429.5 ps on its own
+side, and two neighbours with the channel and the skew needed 919 ps of the
+909.5 ps. Both modes' SDC and the hop's sign-off configuration now set
+489.5 ps outside each ring port and, in shift, 5,972 ps outside each scan
+port, which leave each hop exactly its 420 ps (4,000 ps in shift). The
+cluster and south port budgets already added up and are unchanged.
+
+2. What ran
+===========
+
+On a new machine, with the build folder empty, from commit ae31293 (the
+budgets) onwards:
+
+- Hop: ``make HOP_THREADS=8 hop-gds hop-views hop-picture``, synthesis to
+  views, 2 hours 14 minutes: the route stage 66 minutes and the ECO stage
+  33 minutes, of which its hold route took 23 (31 minutes of route and 26 of
+  ECO sessions in the run record "hop leaf flavours"; testbench builds
+  shared the machine here).
+- Hop sign-off: ``signoff run signoff/nxr_hop.toml -j 8 --record`` from a
+  clone at ae31293 whose build folder is the run's, 21 minutes.
+- Hop project checks on the final databases: ``scripts/scan_shift.sh
+  nxr_hop``, ``scripts/four_state.sh nxr_hop`` on the final netlist and
+  ``scripts/check_floorplan.tcl`` on ``final.odb``.
+- Bench: ``signoff run signoff/nxr_ring.toml --only bench`` on the RTL before
+  and after the mend (section 4).
+
+3. Hop
+======
+
+The hop's flow is unchanged; it reads the new SDC from synthesis on. The
+final extraction's worst setup path is a ring input with the new 489.5 ps
+outside the port (``final_timing.rpt``)::
+
+    Startpoint: west_in_valid[6] (input port clocked by ring_clk)
+    Endpoint: u_west_in.g_lane[6].u_gate.u_icg
+                          489.5  733.1 v input external delay
+                                  27.9   slack (MET)
+
+The ECO stage took the leaves from 26.5 to 11.1 ps apart at SS
+(``eco_2.log``)::
+
+    eco: flavour pass 1, target 243.0 ps (means 10.1 ps apart at best), sinks 237.9 to 249.0 ps at SS, 11.1 ps apart
+
+Sign-off::
+
+    SIGNOFF PASS nxr_hop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ====================  =====================
+Figure (report.json)            hop leaf flavours     This run
+==============================  ====================  =====================
+Setup slack, SS                 +42.5 ps              +28.5 ps
+Hold slack, FF                  +11.2 ps              +13.9 ps
+Clock latency, skew             227.3 ps, 21.3 ps     226.1 ps, 18.7 ps
+Port skew                       11.9 ps               12.0 ps
+Clock slew                      29.7 ps               28.9 ps
+IR drop                         0.334% (2.10 mV)      0.335% (2.11 mV)
+Power                           32.91 mW              32.80 mW
+Cell area                       4,417.3 um2           4,416.2 um2
+Utilization                     45.7%                 45.7%
+Shift setup, SS                 not recorded          +3,636 ps
+==============================  ====================  =====================
+
+The 14 ps of setup that the hop gave up is the budget's 9.5 ps on the ring
+ports and the spread of a new placement. ``runs/signoff.csv`` holds the
+hop's rows of this run. The project checks on the hop's final databases
+pass: scan shift 9 passed, 0 failed (8 chains of 517 or 518 flops and the
+chain count), four-state 10 passed, 0 failed, and the floorplan check
+17 passed, 0 failed.
+
+.. image:: ../doc/images/ring_reset_crossings_hop.png
+
+The picture is the hop's GDS of this run (``make hop-picture``).

@@ -8,30 +8,32 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS on the hop with its rebuilt clock tree, its larger core and its ECO stage of leaf flavours (run record "hop leaf flavours"; the pass that wrote the record is in the run record "branch lift").
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF.
 
-The top level is not signed off yet:
+The top's RTL changed after its last layout (run record "ring reset crossings"). A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes, and the TAP takes the BIST done flag through a synchronizer of its own. The top has not been laid out or signed off on this RTL or on the rebuilt hop: a top run from synthesis takes about six hours before its sign-off, more than one working session on a new machine. The layout, sign-off and project-check figures of the top below all come from the run record "grid straps", made at commit 88dfc58 with the RTL before this change and the hop of the run record "hop leaf flavours". A `make` of this commit builds the top anew from synthesis on the current RTL and hop, and its stages after global route have not run yet.
+
+The top level is not signed off. Its last layout (commit 88dfc58) stands as follows:
 
 - It was rebuilt from synthesis with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"), routed again from the same global route with the trunk's guides moved up to M6 and M7 (run record "trunk on M6"), and rebuilt on the flavoured hop (run records "branch lift" and "leaf split"). `make top-eco` then runs four rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/` and `build/nxr_ring/finish/eco/`. A trim stage follows into `build/nxr_ring/trim/eco/` (run record "skew trim"): with the hops' register arrivals and the flat slack through the top's hold buffers read from the flat ring, `top_eco_trim.tcl` fits the top's ring registers into the window that the hops leave under the skew limit by the flavour of the clock cells above them, `top_eco_trim_setup.tcl` sets the hold buffers on the hop inputs to LVT where flat setup needs it and moves a register off a branch's own net, and only that register's two nets are routed again. A grid stage then widens the top's M8 and M9 straps, which carry only power, from 1.6 to 2.0 um on the routed database into `build/nxr_ring/grid/eco/` (run record "grid straps"), so that no signal wire changes. The grid stage is the hand-off: the GDS, the views, the sign-off and the project checks read it.
 - `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "grid straps"). Setup (+22.2 ps), hold (+3.6 ps), clock and signal slew, routing, DRC and IR (1.15%) all pass. The clock round gives a leaf whose far registers see more than sign-off's 60 ps of clock slew a copy of itself for them; the rebuild of the run record "branch lift" had failed there on three registers 84 um from their leaf (93.5 ps).
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
-- Every project check passes: scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.8 ps), the ring insertion delay (568.0 ps, limit 600), the skew across partitions and turnarounds (97.8 ps, limit 100; 117.2 in the run record "leaf split"), flat setup and hold (+6.6 ps at SS, -19.0 before the trim; +3.6 ps at FF) and the clock-buffer IR summed over both levels (1.485%, limit 1.6; 1.659% before the grid stage). The hop tree meets its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
+- Every project check passes: scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.8 ps), the ring insertion delay (568.0 ps, limit 600), the skew across partitions and turnarounds (97.8 ps, limit 100; 117.2 in the run record "leaf split"), flat setup and hold (+6.6 ps at SS, -19.0 before the trim; +3.6 ps at FF) and the clock-buffer IR summed over both levels (1.485%, limit 1.6; 1.659% before the grid stage). That layout's hop tree met its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
 - A trial of the clock balancing, on the branch `next` and apart from the hand-off (run record "clock balancing trial"): with the SRAMs clocked beside a leaf, the gated registers cut into compact leaves and every leaf padded to a common target, each hop's registers spread over 35.5 ps in the top (58.9 in the previous hand-off), the hops' registers alone skew 110.5 ps (127.7), and sign-off reads the hop's skew as 32.4 ps (43.2). A clock round that moves the west turnaround's gate feeds ahead of their tap brings the top's skew to 128.2 ps after that round, with the previous hand-off's hop (140.5 after all four rounds). The trial's hop does not sign off yet (scan-enable slew 0.330 ns against 0.32 on 11 pins, and its power no longer matches the record), and the top was not rebuilt on it.
 - A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the previous hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the previous hand-off's). In the previous hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. The top was rebuilt on this hop on the branch (run record "branch lift"): its clock round also lifts a branch of a tap's register tree onto the tap's own net where the tree stage fed leaves beside the tap the long way round, and after four ECO rounds it has no router marker, setup +10.9 ps and hold +3.6 ps in sign-off. The skew check reads 120.9 ps (140.5 on the previous hand-off), insertion 588.2 ps and flat setup -19.0 ps (-28.1), but sign-off fails the clock slew at TT on three registers 84 um from their leaf (93.5 ps against 60), and the summed clock-buffer IR is 1.659%. That top was not handed off; the next rebuild (run record "leaf split") is the hand-off.
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
-The RTL is frozen (run record "RTL freeze"). The figures come from the runs named in the last column, recorded in `runs/`.
+The RTL was frozen at the run record "RTL freeze" and changed once since, in the top's ring reset crossings (run record "ring reset crossings"). The figures come from the runs named in the last column, recorded in `runs/`. Rows of the top name runs made before that change.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Hop cells | nearest 23,500 | 24,007 at LANES = 7 | first_synthesis |
 | Throughput per direction per hop | at least 384 bits per cycle | 448 (hop bench), 448 (ring bench) | branch_lift; leaf_split |
-| Hop sign-off | SIGNOFF PASS | PASS, 28 checks (and the record written) | branch_lift (the hop of hop_leaf_flavours) |
-| Hop setup, hold slack | 0 or more | +42.5 ps (SS), +11.2 ps (FF) | hop_leaf_flavours |
-| Hop static IR drop at virus power | 0.6% | 0.33% | hop_leaf_flavours |
-| Hop utilization | 46% | 45.7% | hop_leaf_flavours |
-| Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 227.3 ps; skew 21.3 ps (sign-off) | hop_leaf_flavours |
-| SLVT share | at most 25% of cells | 11.05% in the hop, 2.95% in the top | grid_straps (`make checks`) |
+| Hop sign-off | SIGNOFF PASS | PASS, 28 checks (and the record written) | ring_reset_crossings |
+| Hop setup, hold slack | 0 or more | +28.5 ps (SS, with the ring ports' 489.5 ps outside), +13.9 ps (FF) | ring_reset_crossings |
+| Hop static IR drop at virus power | 0.6% | 0.34% (2.11 mV) | ring_reset_crossings |
+| Hop utilization | 46% | 45.7% | ring_reset_crossings |
+| Hop tree latency, skew at SS | 230 ps, 25 ps (plan) | 226.1 ps; skew 18.7 ps (sign-off) | ring_reset_crossings |
+| SLVT share | at most 25% of cells | 11.0% in the hop (its final report); 2.95% in the top | ring_reset_crossings; grid_straps (`make checks`) |
 | Top sign-off | SIGNOFF PASS | OPEN: 27 groups pass; lvs (well row, a tool fault) open on its pending row | grid_straps |
 | Top setup, hold slack (sign-off) | 0 or more | +22.2 ps (SS; +10.8 in leaf_split), +3.6 ps (FF) | grid_straps |
 | Top clock slew at TT, slew at SS (sign-off) | 60 ps, 0.32 ns | 42.3 ps (was 93.5 in branch_lift), no pin over 0.32 ns | grid_straps |
