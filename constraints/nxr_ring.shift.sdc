@@ -135,8 +135,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cl
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ring_clk]
 
 # The acknowledge and ring-ready levels reach the fabric through two-stage
-# synchronizers, and the read data is held until the acknowledge. A bound of
-# one shift period keeps the data ahead of the synchronized acknowledge.
+# synchronizers. The response is loaded with the acknowledge and held, also
+# through a ring reset, until the loader takes its next request. A bound of
+# one shift period keeps the response ahead of the synchronized acknowledge.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fab_clk]
 # Ring and fabric clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks fab_clk]
@@ -147,10 +148,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_cl
 # TAP and ring clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks ring_clk]
 
-# Ring ready, the refused level and the done toggle reach the TAP through
-# two-stage synchronizers, and the BIST snapshot is held from the toggle on.
-# A bound of one shift period keeps the snapshot ahead of the synchronized
-# toggle.
+# Ring ready, the refused level, the BIST done flag and the done toggle reach
+# the TAP through two-stage synchronizers, and the BIST snapshot is held from
+# before the toggle changes until the next BIST ends. A bound of one shift
+# period keeps the snapshot ahead of the synchronized toggle.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tap_tck]
 # Ring and TAP clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tap_tck]
