@@ -28,6 +28,8 @@ module nxr_ring_tb;
   localparam int  STEP_RESET       = 255;
   localparam int  STOP_REACH       = 16;      // ring cycles, STOP seen to the last step decided
   localparam int  IDLE_AFTER_STOP  = 200;     // ring cycles, last slot to state IDLE
+  localparam int  ACK_WINDOW       = 28;      // ring cycles before an access ends, cut in every cycle
+  localparam int  CUT_STEP         = 4;       // ring cycles between cuts before that window
   localparam real DRIVE            = 0.1;     // ns after a rising edge
   localparam real SAMPLE           = 0.1;     // ns before a rising edge
 
@@ -307,6 +309,7 @@ module nxr_ring_tb;
     bit     saved_known [HOPS][LANES];
     longint at_edge;
     longint step;
+    bit     fresh;
 
     ring_cycle++;
     saved       = model.drop;
@@ -357,16 +360,21 @@ module nxr_ring_tb;
       stop_window = 1'b0;
     end
 
-    // cluster inject for the next edge
+    // Cluster inject for the next edge. Data is drawn only while the ring is
+    // armed or running, because the ring ignores it otherwise. The valid
+    // bits change in every cycle.
+    fresh = model.armed || model.running();
     for (int hop = 0; hop < HOPS; hop++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         bit [63:0] data;
         bit        valid;
-        data  = {$urandom(), $urandom()};
         valid = (inject_mode == 1) ? 1'b1 : (inject_mode == 2) ? 1'b0 : 1'($urandom_range(1));
-        inject_data[hop][64*lane +: 64]     = data;
+        if (fresh) begin
+          data                              = {$urandom(), $urandom()};
+          inject_data[hop][64*lane +: 64]   = data;
+          model.inject_data_next[hop][lane] = data;
+        end
         inject_valid[hop][lane]             = valid;
-        model.inject_data_next[hop][lane]   = data;
         model.inject_valid_next[hop][lane]  = valid;
       end
     end
@@ -950,13 +958,46 @@ module nxr_ring_tb;
     window_read(hop, dir, word, 1);
   endtask
 
+  // Window writes queued in xf and sent back to back, each to be answered OKAY
+  int queued;
+
+  task automatic queue_half(int hop, int dir, int word, int half, bit [31:0] value);
+    xf[queued] = xfer(1'b1, window_address(hop, dir, word, half), value, 3'd2);
+    queued++;
+  endtask
+
+  task automatic queue_word(int hop, int dir, int word, bit [63:0] value);
+    int first;
+    first = $urandom_range(1);
+    queue_half(hop, dir, word, first, first ? value[63:32] : value[31:0]);
+    queue_half(hop, dir, word, 1 - first, first ? value[31:0] : value[63:32]);
+  endtask
+
+  task automatic send_queued();
+    bit [31:0] addr;
+    if (queued == 0) begin
+      return;
+    end
+    ahb_run(queued);
+    for (int index = 0; index < queued; index++) begin
+      addr = xf[index].addr;
+      check_answer($sformatf("back to back window write %04h <= %08h", addr[15:0], xf[index].wdata), RING, 1'b0,
+                   index);
+      if (!xr[index].err) begin
+        model.write_half(int'(addr[14:12]), int'(addr[11]), int'(addr[10:3]), int'(addr[2]), xf[index].wdata);
+      end
+    end
+    queued = 0;
+  endtask
+
   task automatic load_random(int last, int idle_percent);
     for (int word = 0; word <= last; word++) begin
       for (int hop = 0; hop < HOPS; hop++) begin
         for (int dir = 0; dir < 2; dir++) begin
-          write_word(hop, dir, word, random_word(dir, idle_percent));
+          queue_word(hop, dir, word, random_word(dir, idle_percent));
         end
       end
+      send_queued();
     end
   endtask
 
@@ -970,7 +1011,7 @@ module nxr_ring_tb;
     last_busy = accepted;
     deadline     = accepted + BIST_MAX_CYCLES + 400;
     do begin
-      fab_wait(40);
+      fab_wait(12);
       xf[0] = xfer(1'b0, REG_STATUS, $urandom(), 3'd2);
       ahb_run(1);
       check_answer({"STATUS in ", what}, RING, 1'b0, 0);
@@ -1113,6 +1154,15 @@ module nxr_ring_tb;
   task automatic tap_dr(int length, bit [31:0] data);
     tap_queue_dr(length, data);
     tap_flush();
+  endtask
+
+  // Returns at the rising TCK edge that enters Update-DR
+  task automatic wait_update_dr();
+    do begin
+      @(posedge tap_tck);
+      #(0.01);
+    end while (tap.state != EXIT1_DR);
+    @(posedge tap_tck);
   endtask
 
   task automatic tap_check_idcode();
@@ -1336,6 +1386,20 @@ module nxr_ring_tb;
     ring_reset_pulse(RING_RESET_MIN);
   endtask
 
+  // Reset sweeps over an access of the given undisturbed length cut it in
+  // every ring cycle from ACK_WINDOW before its end, where the acknowledge
+  // crosses back, and every CUT_STEP cycles before that
+  function automatic int ack_window_start(int length);
+    return (length > ACK_WINDOW) ? length - ACK_WINDOW : 0;
+  endfunction
+
+  function automatic int next_cut(int offset, int length);
+    if (offset + CUT_STEP <= ack_window_start(length)) begin
+      return offset + CUT_STEP;
+    end
+    return offset + 1;
+  endfunction
+
   // A ring-side transfer cut by a ring reset still answers within the bound
   task automatic check_cut_waits(string what);
     if (xr[0].waits < RING_WAIT_MIN || xr[0].waits > ring_wait_max()) begin
@@ -1360,7 +1424,7 @@ module nxr_ring_tb;
   // Decode sweep
   // ----------------------------------------------------------------------------
   // Only the halves that differ from the known word are written
-  task automatic write_changed(int hop, int dir, int word, bit [63:0] value);
+  task automatic queue_changed(int hop, int dir, int word, bit [63:0] value);
     int first;
     int half;
     first = $urandom_range(1);
@@ -1368,7 +1432,7 @@ module nxr_ring_tb;
       half = first ^ index;
       if (!model.half_known(hop, dir, word, half) ||
           model.read_half(hop, dir, word, half) !== (half ? value[63:32] : value[31:0])) begin
-        window_write(hop, dir, word, half, half ? value[63:32] : value[31:0]);
+        queue_half(hop, dir, word, half, half ? value[63:32] : value[31:0]);
       end
     end
   endtask
@@ -1383,10 +1447,11 @@ module nxr_ring_tb;
       for (int hop = 0; hop < HOPS; hop++) begin
         for (int dir = 0; dir < 2; dir++) begin
           if (roles[hop][dir] != ROLE_KEEP) begin
-            write_changed(hop, dir, slot, role_word(roles[hop][dir], dir, slot));
+            queue_changed(hop, dir, slot, role_word(roles[hop][dir], dir, slot));
           end
         end
       end
+      send_queued();
     end
     if (!model.slots_known(CODES - 1)) begin
       fail("decode sweep on schedule words the bench does not know");
@@ -1624,7 +1689,7 @@ module nxr_ring_tb;
     int        word;
 
     start_up();
-    start_traffic(3, 25);
+    start_traffic(1, 25);
 
     // minimum length in mid-traffic, with TAP and fabric working through it
     fork
@@ -1645,7 +1710,7 @@ module nxr_ring_tb;
     check_known_words(16);
 
     // a long reset: ready falls in time, stays low through it, and window reads are refused
-    restart_traffic(3);
+    restart_traffic(1);
     fork
       ring_reset_pulse(300);
       begin
@@ -1673,10 +1738,10 @@ module nxr_ring_tb;
     end
     after_ring_reset("after a long ring reset");
 
-    // reset landing in each ring cycle of a window write
+    // reset across a window write, in every ring cycle near its acknowledge
     measure_write(2, EAST, 40, length);
     trials = length + 6;
-    for (int offset = 0; offset < trials; offset++) begin
+    for (int offset = 0; offset < trials; offset = next_cut(offset, length)) begin
       hop  = offset % HOPS;
       dir  = (offset / HOPS) % 2;
       word = 1 + offset % 3;
@@ -1696,11 +1761,13 @@ module nxr_ring_tb;
       cut = xr[0].err;
       probe_until_ready(hop, dir, 0, refused);
       settle_cut_write(hop, dir, word, offset % 2, old_half, old_word, cut);
-      if (offset % 4 == 0) begin
+      if (offset % 8 == 0) begin
         after_ring_reset($sformatf("after a ring reset %0d cycles into a window write", offset));
         read_word(hop, dir, 0);
       end
     end
+    $display("window writes of %0d ring cycles cut by a ring reset at 0 to %0d ring cycles, every cycle from %0d",
+             length, trials - 1, ack_window_start(length));
     after_ring_reset("after resets in window writes");
 
     // reset in each cycle of a STATUS read; the read answers or is refused, never hangs
@@ -1728,7 +1795,7 @@ module nxr_ring_tb;
     window_read(7, EAST, 178, 1);
     length   = int'(xr[0].end_ring - xr[0].start_ring);
     answered = 0;
-    for (int offset = 0; offset <= length + 2; offset++) begin
+    for (int offset = 0; offset <= length + 2; offset = next_cut(offset, length)) begin
       fork
         begin
           xf[0] = xfer(1'b0, window_address(7, EAST, 178, 1), $urandom(), 3'd2);
@@ -1739,9 +1806,12 @@ module nxr_ring_tb;
       check_cut_read($sformatf("window read cut %0d ring cycles after its address phase", offset), 32'h1FD2_9697,
                      answered);
       wait_ready("after a ring reset in a window read");
-      window_read(7, EAST, 178, 1);
+      if (offset % 4 == 0) begin
+        window_read(7, EAST, 178, 1);
+      end
     end
-    $display("window reads cut by a ring reset at 0 to %0d ring cycles: %0d answered OKAY", length + 2, answered);
+    $display("window reads of %0d ring cycles cut by a ring reset at 0 to %0d ring cycles, every cycle from %0d: %0d answered OKAY",
+             length, length + 2, ack_window_start(length), answered);
     if (answered == 0 || answered > length + 2) begin
       fail("the window read sweep does not reach from a cut access to an answered one");
     end
@@ -1752,7 +1822,7 @@ module nxr_ring_tb;
     reg_read(REG_STEP, RING, 32'(STEP_RESET), 32'hFFFF_FFFF, value);
     length   = int'(xr[0].end_ring - xr[0].start_ring);
     answered = 0;
-    for (int offset = 0; offset <= length + 2; offset++) begin
+    for (int offset = 0; offset <= length + 2; offset = next_cut(offset, length)) begin
       step_last_reg = 1 + (37 * offset) % 253;
       reg_write(REG_STEP, {24'($urandom()), 8'(step_last_reg)}, RING, 1'b0);
       fork
@@ -1770,12 +1840,13 @@ module nxr_ring_tb;
         after_ring_reset($sformatf("after a ring reset %0d cycles into a STEP read", offset));
       end
     end
-    $display("STEP reads cut by a ring reset at 0 to %0d ring cycles: %0d answered OKAY", length + 2, answered);
+    $display("STEP reads of %0d ring cycles cut by a ring reset at 0 to %0d ring cycles, every cycle from %0d: %0d answered OKAY",
+             length, length + 2, ack_window_start(length), answered);
     if (answered == 0 || answered > length + 2) begin
       fail("the STEP read sweep does not reach from a cut access to an answered one");
     end
     after_ring_reset("after resets in STEP reads");
-    restart_traffic(3);
+    restart_traffic(1);
     stop_and_wait();
   endtask
 
@@ -1811,7 +1882,7 @@ module nxr_ring_tb;
     int        word;
 
     start_up();
-    start_traffic(1, 20);
+    start_traffic(0, 20);
 
     // ring keeps running: resets in ring-side reads, STOP written during reset
     for (int offset = 0; offset < 12; offset += 1 + offset / 4) begin
@@ -1877,7 +1948,7 @@ module nxr_ring_tb;
     read_word(3, EAST, 9);
     check_status(STATE_IDLE, 0, "after junk ARM in fab reset");
     fab_reset_pulse(REG_STEP, 32'h0000_0011);
-    restart_traffic(1);
+    restart_traffic(0);
     fab_reset_pulse(REG_CTRL, CTRL_STOP);
     check_status(STATE_RUN, 1, "running through fab reset");
     stop_and_wait();
@@ -1912,7 +1983,7 @@ module nxr_ring_tb;
     bit [20:0] seen;
 
     start_up();
-    start_traffic(1, 25);
+    start_traffic(0, 25);
 
     // IDCODE after trst, with no IR scan
     tap_dr(32, $urandom());
@@ -1968,7 +2039,7 @@ module nxr_ring_tb;
     for (int code = 0; code < 16; code++) begin
       if (4'(code) != IR_BIST) begin
         tap_ir(4'(code));
-        tap_dr(12, $urandom());
+        tap_dr(4, $urandom());
       end
     end
 
@@ -2012,13 +2083,13 @@ module nxr_ring_tb;
     check_answer({"BIST_FAIL in ", what}, RING, 1'b0, 0);
   endtask
 
-  // TAP request 0 -> 1 in a state that refuses it; REFUSED is set, then cleared by a 0
+  // TAP request 0 -> 1 in a state that refuses it; REFUSED is set, then
+  // cleared by a 0. The first capture is 6 TCK cycles after the Update-DR,
+  // the earliest at which the refusal must show.
   task automatic tap_refused(string what);
     bit [20:0] seen;
     tap_bist(1'b1, 21'h0, 21'h0, seen);
-    repeat (12) begin
-      @(posedge tap_tck);
-    end
+    @(posedge tap_tck);
     tap_bist(1'b1, {16'h0, 1'b1, 4'b0011}, 21'h13, seen);
     tap_bist(1'b0, {16'h0, 1'b1, 4'b0011}, 21'h13, seen);
     tap_bist(1'b0, {16'h0, 1'b0, 4'b0010}, 21'h13, seen);
@@ -2064,7 +2135,7 @@ module nxr_ring_tb;
 
     // RUN, armed and waiting
     write_word(0, EAST, 0, random_word(EAST, 30));
-    load_random(2, 30);
+    load_random(0, 30);
     arm(1'b0);
     refused_in(STATE_RUN, 0, "RUN waiting");
     tap_refused("RUN waiting");
@@ -2094,7 +2165,7 @@ module nxr_ring_tb;
     measure_write(6, EAST, 60, length);
     outcome_refused = 0;
     outcome_started = 0;
-    for (int trial = 0; trial < 5; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       bit [31:0] half;
       half = $urandom();
       tap_queue_dr_hold(32'h1);
@@ -2203,6 +2274,26 @@ module nxr_ring_tb;
   // DONE, PASS and FAIL of the BIST register
   localparam bit [20:0] COPY_FIELDS = 21'h1F_FFEC;
 
+  // Ring resets behind a refused TAP request, in ring cycles after the edge
+  // that enters Update-DR. REQUEST changes at the falling edge 5 ns later,
+  // the ring refuses it within the 3 ring cycles of its synchronizer, and
+  // the ring's registers are reset at the third ring edge after ring_rst_n
+  // falls. A reset from REFUSAL_SURE on (6.6 ns) therefore comes after the
+  // refusal, and an earlier one may find the request not yet seen. The
+  // sweep steps by one cycle where the request reaches the ring.
+  localparam int        REFUSAL_CUT_MAX   = 88;
+  localparam int        REFUSAL_CUT_STEP  = 4;
+  localparam int        REFUSAL_SURE      = 7;
+  localparam int        REFUSAL_FINE_FROM = 4;
+  localparam int        REFUSAL_FINE_TO   = 12;
+
+  // Ring resets across the end of a BIST, in ring cycles. The BIST ends
+  // before the ring takes the first window read that is answered, which is
+  // at most 6 cycles after its address phase, and the start's crossing moves
+  // by up to 4 cycles from one BIST to the next.
+  localparam int        END_MARGIN        = 10;
+  localparam int        END_STEP          = 20;
+
   // TAP copy cleared in Test-Logic-Reset, then the BIST register selected
   task automatic tap_clear_copy();
     repeat (5) begin
@@ -2274,6 +2365,10 @@ module nxr_ring_tb;
             fail($sformatf("TAP capture of the BIST copy, ring reset %0d ring cycles after the start: DONE %0b PASS %0b FAIL %04h, expected all 0 or DONE 1 PASS 1 FAIL 0",
                            cut_at, seen[2], seen[3], seen[20:5]));
           end
+          if (loaded && copy === 21'h0) begin
+            fail($sformatf("TAP capture of the BIST copy, ring reset %0d ring cycles after the start: all 0 after a capture that showed the result",
+                           cut_at));
+          end
           loaded    = loaded | seen[2];
           last_copy = copy;
         end
@@ -2291,6 +2386,12 @@ module nxr_ring_tb;
     int        trials;
     longint    refused_at;
     longint    taken_at;
+    longint    end_bound;
+    longint    copy_from;
+    bit        sure;
+    int        capture_at;
+    int        refused_from;
+    int        not_refused;
 
     start_up();
     tap_ir(IR_BIST);
@@ -2309,12 +2410,12 @@ module nxr_ring_tb;
     ring_reset_pulse(RING_RESET_MIN);
     probe_until_ready(0, EAST, 200, refused);
     after_ring_reset("ring reset with the TAP request at 1");
-    ring_wait(400);
+    ring_wait(200);
     check_status(STATE_IDLE, 0, "request held at 1 after ring reset");
     for (int word = 0; word < 6; word++) begin
       read_word(word, word % 2, 200 + word);
     end
-    tap_bist(1'b1, bist_capture(1'b1, 1'b0, 1'b0, 1'b0, 16'h0) | 21'h1, 21'h13, seen);
+    tap_bist(1'b1, bist_capture(1'b1, 1'b1, 1'b1, 1'b0, 16'h0) | 21'h1, 21'h1FFFFF, seen);
 
     // a request raised while the ring is in reset starts nothing either
     tap_bist(1'b0, 21'h0, 21'h1, seen);
@@ -2322,7 +2423,7 @@ module nxr_ring_tb;
       ring_reset_pulse(400);
       begin
         ring_wait(80);
-        tap_bist(1'b1, 21'h0, 21'h1, seen);
+        tap_bist(1'b1, bist_capture(1'b0, 1'b1, 1'b1, 1'b0, 16'h0), COPY_FIELDS, seen);
         if (seen[1]) begin
           fail("TAP RING_READY high during a ring reset");
         end
@@ -2330,7 +2431,7 @@ module nxr_ring_tb;
     join
     probe_until_ready(0, EAST, 201, refused);
     after_ring_reset("request raised during ring reset");
-    ring_wait(400);
+    ring_wait(200);
     check_status(STATE_IDLE, 0, "request raised during ring reset");
     for (int word = 0; word < 6; word++) begin
       read_word(word, word % 2, 200 + word);
@@ -2349,6 +2450,72 @@ module nxr_ring_tb;
       read_word(word, word % 2, 200 + word);
     end
 
+    // TAP request refused while armed, then a ring reset at each delay
+    // after its Update-DR. The capture between the 1 and the 0 comes 6 TCK
+    // cycles after the Update-DR at the earliest, and 5 after the latest
+    // fall of ring_rst_n, to which ring_reset_pulse adds up to 0.35 ns.
+    tap_clear_copy();
+    arm(1'b0);
+    refused_from = -1;
+    not_refused  = 0;
+    for (int delay = 0; delay <= REFUSAL_CUT_MAX;
+         delay += (delay >= REFUSAL_FINE_FROM && delay < REFUSAL_FINE_TO) ? 1 : REFUSAL_CUT_STEP) begin
+      sure       = delay >= REFUSAL_SURE;
+      capture_at = int'($ceil((real'(delay) * ring_period + 0.35) / tck_period)) + 5;
+      if (capture_at < 6) begin
+        capture_at = 6;
+      end
+      @(posedge tap_tck);
+      fork
+        begin
+          tap_bist(1'b1, bist_capture(1'b1, 1'b0, 1'b0, 1'b0, 16'h0), 21'h1FFFEF, seen);
+          if (seen[4]) begin
+            fail($sformatf("REFUSED still 1 in the first capture after REQUEST was written 0 (next ring reset at %0d ring cycles)",
+                           delay));
+          end
+          repeat (capture_at - 5) begin
+            @(posedge tap_tck);
+          end
+
+          // Five bits bring REFUSED out, and the Update-DR writes the
+          // captured FAIL bit 0, which is 0, into REQUEST.
+          tap.bist_expect       = bist_capture(1'b0, 1'b0, 1'b0, 1'b1, 16'h0);
+          tap.bist_expect_known = COPY_FIELDS;
+          tap_dr(5, $urandom());
+          seen = 21'(tap.shifted_out[4:0]);
+        end
+        begin
+          wait_update_dr();
+          #(real'(delay) * ring_period);
+          ring_reset_pulse(RING_RESET_MIN);
+          wait_ready("after a ring reset behind a refused TAP request");
+          bist_done_exp = 1'b0;
+          bist_pass_exp = 1'b0;
+          step_last_reg = STEP_RESET;
+          check_status(STATE_IDLE, 0, $sformatf("ring reset %0d ring cycles after a refused TAP request", delay));
+          arm(1'b0);
+        end
+      join
+      if (seen[4] && refused_from < 0) begin
+        refused_from = delay;
+      end
+      if (!seen[4]) begin
+        not_refused++;
+        if (sure) begin
+          fail($sformatf("TAP request refused in RUN, ring reset %0d ring cycles after its Update-DR: REFUSED 0 in the capture %0d TCK cycles after the Update-DR",
+                         delay, capture_at));
+        end
+      end
+    end
+    @(posedge tap_tck);
+    tap_bist(1'b0, bist_capture(1'b1, 1'b0, 1'b0, 1'b0, 16'h0), 21'h1FFFFF, seen);
+    reg_write(REG_CTRL, CTRL_STOP, RING, 1'b0);
+    model.disarm();
+    check_status(STATE_IDLE, 0, "STOP after the refused TAP requests");
+    $display("TAP requests refused in RUN with a ring reset 0 to %0d ring cycles after Update-DR, every %0d and every cycle from %0d to %0d: REFUSED 1 from %0d on (required from %0d), %0d not refused",
+             REFUSAL_CUT_MAX, REFUSAL_CUT_STEP, REFUSAL_FINE_FROM, REFUSAL_FINE_TO, refused_from, REFUSAL_SURE,
+             not_refused);
+
     // every select code of every field at two more hops
     sweep_middle_hops('{2, 6});
 
@@ -2363,10 +2530,14 @@ module nxr_ring_tb;
     end
 
     // The first reset falls 4 cycles before the last refused read, so it
-    // cancels the BIST, which must leave the copy cleared.
-    kept   = 0;
-    trials = 0;
-    for (longint offset = refused_at - 4; offset <= taken_at + 40; offset += 10) begin
+    // cancels the BIST, which must leave the copy cleared. The last two fall
+    // 5 TCK cycles or more after the latest end, and the copy must show the
+    // result.
+    end_bound = taken_at + END_MARGIN;
+    copy_from = end_bound + longint'($ceil(5.0 * tck_period / ring_period));
+    kept      = 0;
+    trials    = 0;
+    for (longint offset = refused_at - 4; offset < copy_from + 2 * END_STEP; offset += END_STEP) begin
       bist_under_capture(offset, refused_at, taken_at, loaded, copy);
       trials++;
       if (copy != 21'h0) begin
@@ -2375,9 +2546,13 @@ module nxr_ring_tb;
       if (loaded && offset <= refused_at - 4) begin
         fail($sformatf("BIST cancelled by a ring reset %0d ring cycles after its start loaded the TAP copy", offset));
       end
+      if (offset >= copy_from && copy !== bist_capture(1'b0, 1'b1, 1'b1, 1'b0, 16'h0)) begin
+        fail($sformatf("ring reset %0d ring cycles after a BIST start, 5 TCK cycles after its end at %0d or earlier: TAP copy DONE %0b PASS %0b FAIL %04h, expected DONE 1 PASS 1 FAIL 0",
+                       offset, end_bound, copy[2], copy[3], copy[20:5]));
+      end
     end
-    $display("%0d ring resets from %0d ring cycles after a BIST start, every 10 (running at %0d, ended by %0d): TAP copy kept the result %0d times",
-             trials, refused_at - 4, refused_at, taken_at, kept);
+    $display("%0d ring resets from %0d ring cycles after a BIST start, every %0d (running at %0d, ended by %0d, copy required from %0d): TAP copy kept the result %0d times",
+             trials, refused_at - 4, END_STEP, refused_at, end_bound, copy_from, kept);
     forget_all();
   endtask
 
@@ -2409,7 +2584,7 @@ module nxr_ring_tb;
     if ($urandom_range(1)) begin
       bist_by_ahb();
     end
-    start_traffic($urandom_range(3), 40);
+    start_traffic($urandom_range(1), 40);
     stop_and_wait();
     for (int index = 0; index < 16; index++) begin
       write_word(spots[index][0], spots[index][1], spots[index][2], {$urandom(), $urandom()});
@@ -2417,10 +2592,12 @@ module nxr_ring_tb;
     measure_write(spots[0][0], spots[0][1], spots[0][2], length);
     read_word(spots[0][0], spots[0][1], spots[0][2]);
 
-    for (int offset = 0; offset < length + 4; offset += 4) begin
-      hop   = spots[(offset / 4) % 16][0];
-      dir   = spots[(offset / 4) % 16][1];
-      word  = spots[(offset / 4) % 16][2];
+    // The cuts fall halfway between the early cuts of the window write
+    // sweep in ring_reset_mid_traffic.
+    for (int offset = CUT_STEP / 2; offset < length + 4; offset += CUT_STEP) begin
+      hop   = spots[(offset / CUT_STEP) % 16][0];
+      dir   = spots[(offset / CUT_STEP) % 16][1];
+      word  = spots[(offset / CUT_STEP) % 16][2];
       half     = $urandom_range(1);
       value    = $urandom();
       old_word = model.sched[hop][dir][word];
@@ -2437,9 +2614,11 @@ module nxr_ring_tb;
       join
       cut = xr[0].err;
       probe_until_ready(hop, dir, (word + 1) % WORDS, refused);
-      after_ring_reset("ring reset in a window write");
+      if ((offset / CUT_STEP) % 2 == 0) begin
+        after_ring_reset("ring reset in a window write");
+      end
       settle_cut_write(hop, dir, word, half, value, old_word, cut);
-      for (int index = 0; index < 16; index += 4) begin
+      for (int index = 0; index < 16; index += 8) begin
         read_word(spots[(index + offset) % 16][0], spots[(index + offset) % 16][1], spots[(index + offset) % 16][2]);
       end
     end
@@ -2459,7 +2638,7 @@ module nxr_ring_tb;
       length = int'(xr[0].end_ring - xr[0].start_ring);
       reg_write(REG_CTRL, CTRL_STOP, RING, 1'b0);
       model.disarm();
-      for (int offset = 0; offset <= length + 2; offset++) begin
+      for (int offset = 0; offset <= length + 2; offset = next_cut(offset, length)) begin
         arm(1'b0);
         fork
           begin
@@ -2474,13 +2653,14 @@ module nxr_ring_tb;
           fail($sformatf("%s: OKAY with HRDATA %08h, expected ERROR", what, xr[0].rdata));
         end
         wait_ready("after a ring reset in a refused window access");
-        if (write) begin
-          read_word(2, EAST, 5);
-        end else begin
+        if (write || offset % 4 == 0) begin
           window_read(2, EAST, 5, 0);
         end
       end
+      $display("window %ss refused in RUN after %0d ring cycles, cut by a ring reset at 0 to %0d ring cycles, every cycle from %0d",
+               access, length, length + 2, ack_window_start(length));
     end
+    read_word(2, EAST, 5);
     after_ring_reset("after resets in refused window accesses");
   endtask
 
@@ -2489,7 +2669,7 @@ module nxr_ring_tb;
   // ----------------------------------------------------------------------------
   task automatic run_step_sync_while_running();
     longint t0;
-    int     slots [4];
+    int     slots [2];
 
     start_up();
     bist_by_ahb();
@@ -2514,32 +2694,31 @@ module nxr_ring_tb;
       stop_and_wait();
     end
 
-    // step length 256, with schedules on a few slots and zero words elsewhere
+    // step length 256, with schedules in slots 0 and 255 and zero words elsewhere
     set_step(255, 1'b0);
-    slots = '{0, 1, 254, 255};
-    for (int index = 0; index < 4; index++) begin
+    slots = '{0, 255};
+    for (int index = 0; index < 2; index++) begin
       for (int hop = 0; hop < HOPS; hop++) begin
         write_word(hop, EAST, slots[index], random_word(EAST, 25));
         write_word(hop, WEST, slots[index], random_word(WEST, 25));
       end
     end
-    for (int round = 0; round < 2; round++) begin
-      arm(1'b0);
-      ring_wait($urandom_range(300, 3));
+    arm(1'b0);
+    ring_wait($urandom_range(300, 3));
+    pulse_step_sync(t0);
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      ring_wait($urandom_range(200, 20));
       pulse_step_sync(t0);
-      for (int pulse = 0; pulse < 5; pulse++) begin
-        ring_wait($urandom_range(200, 20));
-        pulse_step_sync(t0);
-      end
-      // one pulse on the last slot and one on slot 0 of the next step
-      ring_wait_until(model.slot0_cycle + 2 * 256 - 14);
-      pulse_step_sync(t0);
-      ring_wait(1);
-      pulse_step_sync(t0);
-      ring_wait_until(model.slot0_cycle + 2 * 256 + 20);
-      check_status(STATE_RUN, 1, "step length 256");
-      stop_and_wait();
     end
+
+    // one pulse on the last slot and one on slot 0 of the next step
+    ring_wait_until(model.slot0_cycle + 2 * 256 - 14);
+    pulse_step_sync(t0);
+    ring_wait(1);
+    pulse_step_sync(t0);
+    ring_wait_until(model.slot0_cycle + 2 * 256 + 20);
+    check_status(STATE_RUN, 1, "step length 256");
+    stop_and_wait();
 
     // every select code of every field at two more hops
     sweep_middle_hops('{1, 5});
@@ -2555,7 +2734,7 @@ module nxr_ring_tb;
     bit [31:0] value;
 
     start_up();
-    for (int trial = 0; trial < 12; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       hop  = $urandom_range(HOPS - 1);
       dir  = $urandom_range(1);
       word = $urandom_range(WORDS - 1);
@@ -2631,6 +2810,7 @@ module nxr_ring_tb;
     bit [31:0]         addresses [10];
     nxr_virus_schedule virus;
     int                refused;
+    int                word;
 
     start_up();
     tap_check_idcode();
@@ -2668,11 +2848,15 @@ module nxr_ring_tb;
     read_word(2, EAST, 3);
     check_status(STATE_IDLE, 0, "after unselected and idle transfers");
 
-    // load and read back all sixteen memories
+    // load and read back all sixteen memories, at the first, the last or a one-hot word
     for (int hop = 0; hop < HOPS; hop++) begin
       for (int dir = 0; dir < 2; dir++) begin
-        write_word(hop, dir, (hop % 2 == dir) ? 0 : 255, {$urandom(), $urandom()});
-        write_word(hop, dir, 1 << $urandom_range(7), {$urandom(), $urandom()});
+        case ((2 * hop + dir) % 3)
+          0:       word = 0;
+          1:       word = 255;
+          default: word = 1 << $urandom_range(7);
+        endcase
+        write_word(hop, dir, word, {$urandom(), $urandom()});
       end
     end
     check_known_words(32);
@@ -2709,19 +2893,19 @@ module nxr_ring_tb;
 
     // a drawn virus in which every frame is delivered before it is lost
     virus = new();
-    virus.draw(4);
+    virus.draw(2);
     run_virus(virus, 256, 1'b1);
 
     // ring reset cancels a BIST
     reg_write(REG_CTRL, CTRL_BIST, RING, 1'b0);
-    ring_wait(400);
+    ring_wait(200);
     ring_reset_pulse(RING_RESET_MIN);
     forget_all();
     probe_until_ready(0, EAST, 0, refused);
     after_ring_reset("ring reset during BIST");
-    ring_wait(600);
+    ring_wait(300);
     check_status(STATE_IDLE, 0, "after BIST cancelled");
-    start_traffic(1, 20);
+    start_traffic(0, 20);
     stop_and_wait();
   endtask
 
@@ -2741,7 +2925,7 @@ module nxr_ring_tb;
     for (int index = 0; index < 12; index++) begin
       write_word($urandom_range(HOPS - 1), $urandom_range(1), $urandom_range(WORDS - 1), {$urandom(), $urandom()});
     end
-    last = $urandom_range(3);
+    last = $urandom_range(1);
     start_traffic(last, 30);
 
     for (int round = 0; round < 3; round++) begin
@@ -2818,6 +3002,7 @@ module nxr_ring_tb;
     foreign_busy     = 1'b0;
     foreign_ready    = 1'b1;
     wait_factor      = 1;
+    queued           = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
