@@ -6,34 +6,35 @@ Each row is one run that decided something, with its record. WNS, TNS and
 hold are at the slow corner (hold at the fast corner once the tree is built),
 in the functional mode.
 
-===================  ========  ==========  ========  ======  ==========  ========  ======  =============
-Run                  Level     Stage       WNS (ps)  TNS     Hold (ps)   Overflow  DRC     Area (um2)
-===================  ========  ==========  ========  ======  ==========  ========  ======  =============
-first_synthesis      nxr_hop   synthesis   n/a       n/a     n/a         n/a       n/a     3,423 (cells)
-hop_place            nxr_hop   placement   0         0       -20.7       n/a       n/a     13,007 (die)
-hop_cts              nxr_hop   clock tree  0         0       +7.5 (FF)   n/a       n/a     13,007 (die)
-hop_route_first      nxr_hop   route       0         0       +5.9 (FF)   0         0       13,007 (die)
-top_place            nxr_ring  placement   0         0       -2.9        n/a       n/a     143,795 (die)
-hop_signoff          nxr_hop   sign-off    0         0       +5.5 (FF)   0         0       13,007 (die)
-top_cts              nxr_ring  clock tree  0         0       +5.8 (FF)   n/a       n/a     143,794 (die)
-top_route_first      nxr_ring  route       n/a       n/a     n/a         0         43,379  143,794 (die)
-top_route_second     nxr_ring  route       +27.7     0       +8.0 (FF)   0         130     143,794 (die)
-hop_rebuild          nxr_hop   sign-off    0         0       +1.7 (FF)   0         0       13,007 (die)
-top_route_third      nxr_ring  sign-off    0         0       -12.6 (FF)  0         9       143,794 (die)
-top_route_fourth     nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)   0         5       143,794 (die)
-top_eco              nxr_ring  sign-off    +0.2      0       -8.3 (FF)   0         1       143,794 (die)
-top_eco_round2       nxr_ring  sign-off    +0.25     0       +5.3 (FF)   0         2       143,794 (die)
-top_eco_round3       nxr_ring  sign-off    +9.5      0       +5.2 (FF)   0         0       143,794 (die)
-hop_tree             nxr_hop   sign-off    0         0       +1.1 (FF)   0         0       13,959 (die)
-top_trunk            nxr_ring  sign-off    +4.0      0       -1.3 (FF)   0         1       152,738 (die)
-top_trunk_m6         nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0         0       152,738 (die)
-clock_balance_trial  nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0         0       13,959 (die)
-hop_leaf_flavours    nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0         0       13,959 (die)
-branch_lift          nxr_ring  sign-off    +10.9     0       +3.6 (FF)   0         0       152,738 (die)
-leaf_split           nxr_ring  sign-off    +10.8     0       +3.6 (FF)   0         0       152,738 (die)
-skew_trim            nxr_ring  sign-off    +24.3     0       +3.7 (FF)   0         0       152,738 (die)
-grid_straps          nxr_ring  sign-off    +22.2     0       +3.6 (FF)   0         0       152,738 (die)
-===================  ========  ==========  ========  ======  ==========  ========  ======  =============
+====================  ========  ==========  ========  ======  ==========  ========  ======  =============
+Run                   Level     Stage       WNS (ps)  TNS     Hold (ps)   Overflow  DRC     Area (um2)
+====================  ========  ==========  ========  ======  ==========  ========  ======  =============
+first_synthesis       nxr_hop   synthesis   n/a       n/a     n/a         n/a       n/a     3,423 (cells)
+hop_place             nxr_hop   placement   0         0       -20.7       n/a       n/a     13,007 (die)
+hop_cts               nxr_hop   clock tree  0         0       +7.5 (FF)   n/a       n/a     13,007 (die)
+hop_route_first       nxr_hop   route       0         0       +5.9 (FF)   0         0       13,007 (die)
+top_place             nxr_ring  placement   0         0       -2.9        n/a       n/a     143,795 (die)
+hop_signoff           nxr_hop   sign-off    0         0       +5.5 (FF)   0         0       13,007 (die)
+top_cts               nxr_ring  clock tree  0         0       +5.8 (FF)   n/a       n/a     143,794 (die)
+top_route_first       nxr_ring  route       n/a       n/a     n/a         0         43,379  143,794 (die)
+top_route_second      nxr_ring  route       +27.7     0       +8.0 (FF)   0         130     143,794 (die)
+hop_rebuild           nxr_hop   sign-off    0         0       +1.7 (FF)   0         0       13,007 (die)
+top_route_third       nxr_ring  sign-off    0         0       -12.6 (FF)  0         9       143,794 (die)
+top_route_fourth      nxr_ring  sign-off    -30.6     -12300  -4.5 (FF)   0         5       143,794 (die)
+top_eco               nxr_ring  sign-off    +0.2      0       -8.3 (FF)   0         1       143,794 (die)
+top_eco_round2        nxr_ring  sign-off    +0.25     0       +5.3 (FF)   0         2       143,794 (die)
+top_eco_round3        nxr_ring  sign-off    +9.5      0       +5.2 (FF)   0         0       143,794 (die)
+hop_tree              nxr_hop   sign-off    0         0       +1.1 (FF)   0         0       13,959 (die)
+top_trunk             nxr_ring  sign-off    +4.0      0       -1.3 (FF)   0         1       152,738 (die)
+top_trunk_m6          nxr_ring  sign-off    +11.9     0       +4.1 (FF)   0         0       152,738 (die)
+clock_balance_trial   nxr_hop   sign-off    +48.6     0       +8.4 (FF)   0         0       13,959 (die)
+hop_leaf_flavours     nxr_hop   sign-off    +42.5     0       +11.2 (FF)  0         0       13,959 (die)
+branch_lift           nxr_ring  sign-off    +10.9     0       +3.6 (FF)   0         0       152,738 (die)
+leaf_split            nxr_ring  sign-off    +10.8     0       +3.6 (FF)   0         0       152,738 (die)
+skew_trim             nxr_ring  sign-off    +24.3     0       +3.7 (FF)   0         0       152,738 (die)
+grid_straps           nxr_ring  sign-off    +22.2     0       +3.6 (FF)   0         0       152,738 (die)
+ring_reset_crossings  nxr_hop   sign-off    +28.5     0       +13.9 (FF)  0         0       13,959 (die)
+====================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
 database was not kept; the second, with the fixed stage, routed and filled
@@ -161,3 +162,14 @@ Sign-off ends OPEN on the well tool row alone, with setup +22.2 ps, hold
 +3.6 ps and IR 1.15%, DRC passing with the wider straps; every project
 check meets its limit (skew 97.8 ps, flat setup +6.6 ps). This top and its
 hop are the hand-off (run record "grid straps").
+
+The ring reset was found to clear data that another clock domain could
+still be copying: the loader's response, the BIST result snapshot and the
+ring's refusal of a TAP request. They now keep no reset, and the TAP takes
+the BIST done flag through a synchronizer of its own. The hop's port
+budgets were found to exceed the period; they now add up to it, and the hop
+was rebuilt from synthesis on a new machine with them and signed off: PASS,
+setup +28.5 ps and hold +13.9 ps. The top has not been laid out on the
+changed RTL or the rebuilt hop, so the top's hand-off above stays that of
+the run record "grid straps", made with the RTL before the change (run
+record "ring reset crossings").

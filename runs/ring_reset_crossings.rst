@@ -118,3 +118,33 @@ chain count), four-state 10 passed, 0 failed, and the floorplan check
 .. image:: ../doc/images/ring_reset_crossings_hop.png
 
 The picture is the hop's GDS of this run (``make hop-picture``).
+
+4. Top to global route
+======================
+
+The top was built from synthesis on the changed RTL and the rebuilt hop as
+far as global route, to see the change through placement before a whole
+run: ``make TOP_ROUTE_THREADS=12 top-groute`` from a clone at cf91a4e whose
+build folder is the run's, 1 hour 17 minutes (synthesis and floorplan
+1 minute, scan, grid and placement 13, the tree stage 36, global route and
+its repair 27). Later commits change only comments of the top's SDC, so a
+``make`` of them redoes these stages.
+
+- Synthesis: 14,185 cells (14,193 in the last recorded top synthesis), the
+  difference being the resets taken off the response and the snapshot.
+- Tree stage (``cts.log``): leaves of the eight taps from 527.3 to 592.5 ps
+  against targets of 539.2 to 541.1 ps; setup -17.1 ps at SS after the tree
+  (``cts_timing.rpt``).
+- Global route (``groute.log``, ``groute_repair_timing.rpt``): no overflow
+  on any layer, setup -1.6 ps at SS (TNS -1.7 ps) on the path from
+  ``ring_rst_n`` into the reset synchronizer, hold +5.9 ps at FF::
+
+      Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+      Total          6680646        760673           11.39%             0 /  0 /  0
+      SS max                 worst     -1.6  tns       -1.7
+      FF min                 worst      5.9  tns        0.0
+
+Detailed route, the four ECO rounds, the trim and grid stages, sign-off and
+the project checks of the top were not run: the detailed route alone took
+55 to 76 minutes at a peak of 40 GB in earlier rebuilds, and the rest about
+four hours more.
