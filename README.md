@@ -46,11 +46,18 @@ The RTL was frozen at the run record "RTL freeze" and changed once since, in the
 | Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | grid_straps (`make checks`) |
 | BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | grid_straps (`make checks`) |
 | Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | grid_straps (`make checks`) |
-| Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20; ring 26 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | hop 100%, 100%; ring 98.6%, 93.7% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20 (ring_reset_crossings); ring 26 of 30, 18 of 20 (`make function-ring` at a1a22ec) | signoff mutants |
+| Coverage | 90% lines and branches | hop 100%, 100% (ring_reset_crossings); ring 98.6%, 93.9% (`make function-ring` at a1a22ec) | signoff coverage |
 | Top route | no overflow, no marker | global route 0 overflow; 0 router markers after the trim stage's route (the grid stage changes no signal wire) | grid_straps |
 
-The six ring mutants that survive change nothing that a port can show with fault-free SRAMs (BIST flag clear and drain length, loader hold arm, an equivalent owner compare, and a TAP edge in the one cycle the specification leaves free). The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
+Of the six ring mutants that survive, five change nothing that a port can show with fault-free SRAMs, as read from the RTL: a hop's BIST clear flag, the BIST drain length, the BIST's read strobe outside the march (its extra reads fall in the drain, on a word that reads as expected), an owner compare that only a write in RUN would reach, and the loader's read word after it has been used. The sixth, the ring-ready term of the TAP request's edge detector, differs only when the synchronized request rises in the very cycle in which ring ready rises, which no bench run aims at. The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
+
+Open points and known weaknesses of the ring reset crossings (run record "ring reset crossings"):
+
+- The top's layout, its sign-off (gatesim, equiv and rtl among them, which compare the final netlist with this RTL) and `make checks` have not run on the changed RTL. The sign-off well row was not tried again, since this machine has no top GDS.
+- The bench's sweep of a ring reset over the end of a BIST passes on the RTL before the change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold.
+- The TAP copy of the BIST results rests on a toggle. If two BISTs end while TCK is stopped, the toggle returns to its earlier value and the TAP copy keeps an older result, as the interface (section 4.2) states.
+- The bench's reset-cut sweeps step every cycle over the last 28 cycles of each undisturbed access and every 4 cycles before that, and some random repeats are fewer than before, to keep the bench within its time.
 
 ## Project checks
 
