@@ -148,3 +148,49 @@ Detailed route, the four ECO rounds, the trim and grid stages, sign-off and
 the project checks of the top were not run: the detailed route alone took
 55 to 76 minutes at a peak of 40 GB in earlier rebuilds, and the rest about
 four hours more.
+
+5. Bench and function checks
+============================
+
+The bench runs that cut accesses, a BIST end and a refused TAP request with
+a ring reset (specification, section 11) were run on three RTL versions
+with ``signoff run signoff/nxr_ring.toml --only bench``:
+
+=============================  ==========================  ==========  ==========
+Run                            88dfc58 (before)            c18497d     a1a22ec
+=============================  ==========================  ==========  ==========
+``ring_reset_mid_traffic``     FAIL                        pass        pass
+``reset_assert_during_write``  FAIL                        pass        pass
+``tap_bist_survives_reset``    FAIL (refusal cuts only)    FAIL        pass
+other nine runs                pass                        pass        pass
+=============================  ==========================  ==========  ==========
+
+Failing lines on 88dfc58::
+
+    window read cut 28 ring cycles after its address phase: OKAY with 00000000 after 14 wait cycles, expected 1fd29697 or ERROR
+    window write refused in RUN, cut 9 ring cycles after its address phase: OKAY with HRDATA 00000000, expected ERROR
+    TAP request refused in RUN, ring reset 7 ring cycles after its Update-DR: REFUSED 0 in the capture 6 TCK cycles after the Update-DR
+
+The sweep over the end of a BIST passes on 88dfc58 as well: a zero-delay
+simulation cannot place a copy edge within a flop's setup and hold. The
+sweep was seen to fail on a scratch copy of the RTL in which the snapshot is
+reset again (``DONE 1 PASS 0 FAIL 0000``).
+
+``make function-ring`` at a1a22ec (lock, design, bench, mutants, coverage)
+passed: mutants 26 of 30 and 18 of 20, lines 98.6% and branches 93.9%. The
+bench took 31.2 s of simulation on a machine with a load of 2
+(``rtl_simulation_s``), and 39.1 s at a load of 9 before its sweeps were
+thinned. The four-state check of both levels' RTL at a1a22ec passed
+(31 passed, 0 failed).
+
+6. Not run
+==========
+
+- The top's detailed route and everything after it, its sign-off and
+  ``make checks``. The top's hand-off stays that of the run record "grid
+  straps" (commit 88dfc58), made with the RTL before this change and the
+  hop of the run record "hop leaf flavours"; sign-off's gatesim, equiv and
+  rtl would now compare that layout with a different RTL.
+- The sign-off well row of the top, which is pending as a tool fault, was
+  not tried again: this machine has no top GDS.
+- Gate-level simulation of the bench on the changed top's netlists.

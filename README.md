@@ -4,7 +4,7 @@ Lintel-NXR is the scheduled net-exchange ring of a logic-emulation processor chi
 
 ![Routed top level: the eight hops in a row between the shared logic (west) and the east turnaround, with the SRAMs along the south edge](doc/images/grid_straps_top.png)
 
-The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "grid straps". The routed hop is shown in `doc/images/hop_flavour_trial.png` (run record "hop leaf flavours").
+The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the run record "grid straps". The routed hop of the hand-off is shown in `doc/images/ring_reset_crossings_hop.png` (run record "ring reset crossings").
 
 ## Status
 
