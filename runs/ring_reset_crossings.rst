@@ -144,8 +144,22 @@ its repair 27). Later commits change only comments of the top's SDC, so a
       SS max                 worst     -1.6  tns       -1.7
       FF min                 worst      5.9  tns        0.0
 
-Detailed route, the four ECO rounds, the trim and grid stages, sign-off and
-the project checks of the top were not run: the detailed route alone took
+Two parts of sign-off that need no routing were run on this top from
+commit 2f4d3fb. ``signoff run signoff/nxr_ring.toml --early
+build/nxr_ring/place.odb`` (the rebuilt hop's views in place, 3 minutes)
+passed lock, placement (taps), constrained, exceptions and sdc, 5 groups.
+``signoff run signoff/nxr_ring.toml --only crossings -D stage=cts`` judged
+the changed crossings on the tree stage's netlist and passed, 8 of 8 items,
+129 crossings::
+
+    pass unlisted/func: 0 crossings with no [[crossing]] entry
+    pass synchroniser/u_ahb_slave.request: 8 crossings
+    pass qualified/u_loader.response_rdata: 33 crossings
+    pass qualified/u_bist.result_pass: 17 crossings
+    pass other/tap_trst_n: 22 crossings
+
+Detailed route, the four ECO rounds, the trim and grid stages, the rest of
+sign-off and the project checks of the top were not run: the detailed route alone took
 55 to 76 minutes at a peak of 40 GB in earlier rebuilds, and the rest about
 four hours more.
 
