@@ -158,6 +158,16 @@ the changed crossings on the tree stage's netlist and passed, 8 of 8 items,
     pass qualified/u_bist.result_pass: 17 crossings
     pass other/tap_trst_n: 22 crossings
 
+``signoff run signoff/nxr_ring.toml -j 8 --only gatesim -D stage=cts`` ran
+the bench on the synthesized and tree-stage netlists. It failed first in
+``ring_reset_mid_traffic`` on both netlists from every start (``window
+write cut by ring reset: word df30649f3ed70285, old 0000000000000000``):
+netlist simulation starts the SRAMs with random words, and the sweep took
+the old value of a word that the bench had not written from its model,
+which is 0 in RTL simulation, after its traffic loads were shortened. The
+bench now reads such a word before the write that it may cut, and gatesim
+passed, 24 of 24 items (4 minutes).
+
 Detailed route, the four ECO rounds, the trim and grid stages, the rest of
 sign-off and the project checks of the top were not run: the detailed route alone took
 55 to 76 minutes at a peak of 40 GB in earlier rebuilds, and the rest about
@@ -207,4 +217,3 @@ thinned. The four-state check of both levels' RTL at a1a22ec passed
   rtl would now compare that layout with a different RTL.
 - The sign-off well row of the top, which is pending as a tool fault, was
   not tried again: this machine has no top GDS.
-- Gate-level simulation of the bench on the changed top's netlists.

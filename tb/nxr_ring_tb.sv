@@ -1339,6 +1339,15 @@ module nxr_ring_tb;
     end
   endtask
 
+  // Memories start unknown in netlist simulation, so a word that the model
+  // has not seen is read before a write that may be cut
+  task automatic learn_word(int hop, int dir, int word);
+    if (model.sched_known[hop][dir][word] != 2'b11) begin
+      model.forget_word(hop, dir, word);
+      read_word(hop, dir, word);
+    end
+  endtask
+
   // A window write cut by a ring reset: done whole if answered OKAY, else
   // whole or not at all; read back once the ring is ready again
   task automatic settle_cut_write(int hop, int dir, int word, int half, bit [31:0] value, bit [63:0] old_word,
@@ -1745,6 +1754,7 @@ module nxr_ring_tb;
       hop  = offset % HOPS;
       dir  = (offset / HOPS) % 2;
       word = 1 + offset % 3;
+      learn_word(hop, dir, word);
       old_word = model.sched[hop][dir][word];
       old_half = $urandom();
       fork
@@ -2600,6 +2610,7 @@ module nxr_ring_tb;
       word  = spots[(offset / CUT_STEP) % 16][2];
       half     = $urandom_range(1);
       value    = $urandom();
+      learn_word(hop, dir, word);
       old_word = model.sched[hop][dir][word];
       fork
         begin
