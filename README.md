@@ -54,7 +54,7 @@ Of the six ring mutants that survive, five change nothing that a port can show w
 
 Open points and known weaknesses of the ring reset crossings (run record "ring reset crossings"):
 
-- The top's layout, its sign-off (gatesim, equiv and rtl among them, which compare the final netlist with this RTL) and `make checks` have not run on the changed RTL. The sign-off well row was not tried again, since this machine has no top GDS.
+- The top's layout past global route, its sign-off and `make checks` have not run on the changed RTL. Of the sign-off, only the early run on the placed top, the crossings group and gatesim (on the synthesized and tree-stage netlists, 24 of 24) have run on it. The sign-off well row was not tried again, since this machine has no top GDS.
 - The bench's sweep of a ring reset over the end of a BIST passes on the RTL before the change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold.
 - The TAP copy of the BIST results rests on a toggle. If two BISTs end while TCK is stopped, the toggle returns to its earlier value and the TAP copy keeps an older result, as the interface (section 4.2) states.
 - The bench's reset-cut sweeps step every cycle over the last 28 cycles of each undisturbed access and every 4 cycles before that, and some random repeats are fewer than before, to keep the bench within its time.
