@@ -142,17 +142,20 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 # Ring and fabric clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks fab_clk]
 
-# The TAP's BIST request level reaches the ring through a two-stage
-# synchronizer and is bounded to one ring period like the other crossings.
+# The TAP's BIST request level and its acknowledge of the BIST result reach
+# the ring through two-stage synchronizers and are bounded to one ring period
+# like the other crossings.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks ring_clk]
 # TAP and ring clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks ring_clk]
 
-# Ring ready, the refused level, the BIST done flag and the done toggle reach
-# the TAP through two-stage synchronizers, and the BIST snapshot is held from
-# before the toggle changes until the next BIST ends. The done flag changes
-# two ring cycles ahead of the toggle, and a bound of one ring period keeps
-# that order and the snapshot ahead of the synchronized toggle.
+# Ring ready, the refused level, and the BIST result's request, valid flag
+# and snapshot bits reach the TAP through two-stage synchronizers. The
+# snapshot changes only while the valid flag is low, from two ring cycles
+# after it falls to two before it rises, and the TAP takes a snapshot only
+# from a sample in which the flag was high. A bound of one ring period keeps
+# the flag and every snapshot bit within one ring period of each other at
+# the TAP, inside that two-cycle margin.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tap_tck]
 # Ring and TAP clocks are asynchronous, so no hold relation exists
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tap_tck]

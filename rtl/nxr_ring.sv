@@ -154,7 +154,9 @@ module nxr_ring
   logic [2*HOPS-1:0]    result_fail;
   logic                 result_pass;
   logic                 result_done;
-  logic                 result_toggle;
+  logic                 result_valid;
+  logic                 result_request;
+  logic                 result_ack;
 
   nxr_ring_loader #(
     .HOPS (HOPS)
@@ -217,8 +219,10 @@ module nxr_ring
     .fail          (gather_fail),
     .result_fail   (result_fail),
     .result_pass   (result_pass),
-    .result_done   (result_done),
-    .result_toggle (result_toggle)
+    .result_done    (result_done),
+    .result_valid   (result_valid),
+    .result_request (result_request),
+    .result_ack     (result_ack)
   );
 
   // ----------------------------------------------------------------------------
@@ -238,10 +242,11 @@ module nxr_ring
     .bist_request  (tap_request),
     .ring_ready    (ring_ready),
     .refused       (tap_refused),
-    .result_toggle (result_toggle),
-    .result_done   (result_done),
-    .result_pass   (result_pass),
-    .result_fail   (result_fail)
+    .result_request (result_request),
+    .result_valid   (result_valid),
+    .result_pass    (result_pass),
+    .result_fail    (result_fail),
+    .result_ack     (result_ack)
   );
 
   // ----------------------------------------------------------------------------

@@ -22,7 +22,9 @@ module nxr_ring_bist
   output logic [2*HOPS-1:0]    result_fail,
   output logic                 result_pass,
   output logic                 result_done,
-  output logic                 result_toggle
+  output logic                 result_valid,
+  output logic                 result_request,
+  input  logic                 result_ack
 );
 
   // Last drain cycle: the last compare reaches the west end of the fail
@@ -173,15 +175,30 @@ module nxr_ring_bist
   end
 
   // ----------------------------------------------------------------------------
-  // Result snapshot
+  // Result snapshot and its handshake with the TAP
   // ----------------------------------------------------------------------------
-  // The TAP copies the snapshot when it sees the toggle change with
-  // result_done high, each through its own synchronizer. The snapshot is not
-  // reset and is loaded only at the end of a BIST, and result_done moves two
-  // cycles ahead of the toggle at the end of a BIST and at a ring reset, so
-  // nothing that the TAP copies changes while the copy can be enabled.
-  logic [1:0] toggle_delay;
-  logic       done_previous;
+  // The snapshot is not reset and is loaded only at the end of a BIST.
+  // result_valid falls two cycles before the load and rises two cycles after
+  // it, and a ring reset clears it, so the snapshot holds still whenever
+  // result_valid is high and for two cycles on either side of that.
+  //
+  // The TAP samples result_request, result_valid and every snapshot bit at
+  // the same TCK edge, each through its own two-flop synchronizer, and copies
+  // the sampled snapshot when the request differs from its acknowledge and
+  // result_valid was high in that sample. result_request changes only once
+  // its previous change has come back as result_ack. A BIST end that finds a
+  // change not yet acknowledged stays pending until it has been, and the
+  // request then changes again, so every end after the TAP's last copy leads
+  // to a copy of the newest snapshot however long TCK stops.
+  logic [1:0] load_delay;
+  logic       load_soon;
+  logic       load_seen;
+  logic       ack_sync;
+  logic       pending;
+  logic       announce;
+
+  assign load_soon = draining & (drain_count == DRAIN_BITS'(DRAIN_LAST - 2));
+  assign load_seen = load_delay[1];
 
   always_ff @(posedge clk) begin
     if (done) begin
@@ -200,25 +217,45 @@ module nxr_ring_bist
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_delay <= '0;
+      load_delay <= '0;
     end else begin
-      toggle_delay <= {toggle_delay[0], done};
+      load_delay <= {load_delay[0], done};
     end
   end
 
   always_ff @(posedge clk) begin
-    done_previous <= result_done;
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (load_soon) begin
+      result_valid <= 1'b0;
+    end else if (load_seen) begin
+      result_valid <= 1'b1;
+    end
   end
 
-  // The ring reset clears the toggle only once result_done has been low for
-  // two cycles.
+  nxr_sync #(
+    .STAGES (2)
+  ) u_ack_sync (
+    .clk (clk),
+    .d   (result_ack),
+    .q   (ack_sync)
+  );
+
+  assign announce = (pending | load_seen) & (result_request == ack_sync);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (!result_done && !done_previous) begin
-        result_toggle <= 1'b0;
-      end
-    end else if (toggle_delay[1]) begin
-      result_toggle <= ~result_toggle;
+      result_request <= 1'b0;
+    end else if (announce) begin
+      result_request <= ~result_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (pending | load_seen) & ~announce;
     end
   end
 

@@ -14,10 +14,11 @@ module nxr_ring_tap #(
   output logic              bist_request,
   input  logic              ring_ready,
   input  logic              refused,
-  input  logic              result_toggle,
-  input  logic              result_done,
+  input  logic              result_request,
+  input  logic              result_valid,
   input  logic              result_pass,
-  input  logic [2*HOPS-1:0] result_fail
+  input  logic [2*HOPS-1:0] result_fail,
+  output logic              result_ack
 );
 
   localparam logic [3:0]  IR_IDCODE  = 4'b0001;
@@ -113,8 +114,6 @@ module nxr_ring_tap #(
   // ----------------------------------------------------------------------------
   logic ready_sync;
   logic refused_sync;
-  logic toggle_sync;
-  logic done_sync;
 
   nxr_sync #(
     .STAGES (2)
@@ -132,37 +131,71 @@ module nxr_ring_tap #(
     .q   (refused_sync)
   );
 
-  nxr_sync #(
-    .STAGES (2)
-  ) u_toggle_sync (
-    .clk (tck),
-    .d   (result_toggle),
-    .q   (toggle_sync)
-  );
-
-  nxr_sync #(
-    .STAGES (2)
-  ) u_done_sync (
-    .clk (tck),
-    .d   (result_done),
-    .q   (done_sync)
-  );
-
   // ----------------------------------------------------------------------------
-  // BIST status
+  // BIST result copy
   // ----------------------------------------------------------------------------
-  // A change of the toggle with the done flag high copies the ring snapshot,
-  // which is stable from the toggle on. The done flag rises before the toggle
-  // changes at the end of a BIST and falls before it at a ring reset, so a
-  // change that comes from a ring reset leaves the copy as it was.
-  logic              toggle_previous;
+  // The request, the valid flag and every bit of the ring's snapshot are
+  // sampled at the same TCK edge, each through its own two-flop synchronizer.
+  // The ring changes the snapshot only while the valid flag is low, two ring
+  // cycles after it falls and two before it rises, so a sample that finds the
+  // flag high holds one whole result. A request that differs from the
+  // acknowledge in such a sample copies that result and is acknowledged; one
+  // sampled with the flag low waits for a later sample. Each sample is fresh,
+  // so after TCK stops and runs again the copy is the result of the last BIST
+  // that ended before the sample, however many ended meanwhile. A ring reset
+  // clears the valid flag and leaves the snapshot as it is, so the copy stays
+  // as it was until the next BIST ends. Test-Logic-Reset clears the copy and
+  // takes every request that it sees as acknowledged.
+  logic              request_sync;
+  logic              valid_sync;
+  logic              pass_sync;
+  logic [2*HOPS-1:0] fail_sync;
+  logic              copy;
   logic              status_done;
   logic              status_pass;
   logic              status_refused;
   logic [2*HOPS-1:0] status_fail;
 
+  nxr_sync #(
+    .STAGES (2)
+  ) u_request_sync (
+    .clk (tck),
+    .d   (result_request),
+    .q   (request_sync)
+  );
+
+  nxr_sync #(
+    .STAGES (2)
+  ) u_valid_sync (
+    .clk (tck),
+    .d   (result_valid),
+    .q   (valid_sync)
+  );
+
+  nxr_sync #(
+    .STAGES (2)
+  ) u_pass_sync (
+    .clk (tck),
+    .d   (result_pass),
+    .q   (pass_sync)
+  );
+
+  for (genvar bit_index = 0; bit_index < 2 * HOPS; bit_index++) begin : g_fail_sync
+    nxr_sync #(
+      .STAGES (2)
+    ) u_fail_sync (
+      .clk (tck),
+      .d   (result_fail[bit_index]),
+      .q   (fail_sync[bit_index])
+    );
+  end
+
+  assign copy = (request_sync != result_ack) & valid_sync;
+
   always_ff @(posedge tck) begin
-    toggle_previous <= toggle_sync;
+    if ((tstate == TEST_LOGIC_RESET) || copy) begin
+      result_ack <= request_sync;
+    end
   end
 
   always_ff @(posedge tck) begin
@@ -170,10 +203,10 @@ module nxr_ring_tap #(
       status_done <= 1'b0;
       status_pass <= 1'b0;
       status_fail <= '0;
-    end else if ((toggle_sync != toggle_previous) && done_sync) begin
+    end else if (copy) begin
       status_done <= 1'b1;
-      status_pass <= result_pass;
-      status_fail <= result_fail;
+      status_pass <= pass_sync;
+      status_fail <= fail_sync;
     end
   end
 

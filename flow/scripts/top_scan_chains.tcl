@@ -70,10 +70,15 @@ dict for {chain flops} $chains {
   set order [lmap flop [concat $out $back] {lindex $flop 2}]
 
   # A chain must not end on a synchronizer's first stage, whose input comes
-  # from another clock.
-  if {[string first {sync.stage\[0\]} [[lindex $order end] getName]] >= 0} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  # from another clock, so the last flop that is not one moves to the end.
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [string first {sync.stage\[0\]} [[lindex $order $last] getName]] >= 0} {
+    incr last -1
   }
+  if {$last < 0} {
+    error "scan chain $chain holds only synchronizer first stages"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   lappend chain_lengths $chain [llength $order]
 
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
