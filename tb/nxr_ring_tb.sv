@@ -199,21 +199,54 @@ module nxr_ring_tb;
     end
   end
 
+  // TCK stop at either level
+  bit     tck_stop_request;
+  bit     tck_stop_level;
+  bit     tck_stopped;
+
+  // Holds TCK after the edge that left it at the requested level, and moves
+  // the next edge to half a period after the restart.
+  task automatic tck_hold(inout real edge_time);
+    tck_stopped = 1'b1;
+    wait (!tck_stop_request);
+    tck_stopped = 1'b0;
+    edge_time   = $realtime + tck_period / 2.0;
+  endtask
+
   initial begin : tap_clock
     real edge_time;
-    tap_tck   = 1'b0;
-    edge_time = 2.0 + 0.001 * real'($urandom_range(5000));
+    tap_tck          = 1'b0;
+    tck_stop_request = 1'b0;
+    tck_stopped      = 1'b0;
+    edge_time        = 2.0 + 0.001 * real'($urandom_range(5000));
     forever begin
       #(edge_time - 0.5 - $realtime);
       -> tck_sample;
       #(edge_time - $realtime);
       tap_tck    = 1'b1;
       edge_time += tck_period / 2.0;
+      if (tck_stop_request && tck_stop_level) begin
+        tck_hold(edge_time);
+      end
       #(edge_time - $realtime);
       tap_tck    = 1'b0;
       edge_time += tck_period / 2.0;
+      if (tck_stop_request && !tck_stop_level) begin
+        tck_hold(edge_time);
+      end
     end
   end
+
+  task automatic tck_stop(bit level);
+    tck_stop_level   = level;
+    tck_stop_request = 1'b1;
+    wait (tck_stopped);
+  endtask
+
+  task automatic tck_restart();
+    tck_stop_request = 1'b0;
+    wait (!tck_stopped);
+  endtask
 
   // ----------------------------------------------------------------------------
   // Ring domain: clusters, step_sync and the model
@@ -2304,6 +2337,11 @@ module nxr_ring_tb;
   localparam int        END_MARGIN        = 10;
   localparam int        END_STEP          = 20;
 
+  // Run-Test/Idle cycles after a TCK restart before Select-DR. The capture
+  // takes effect at the edge that leaves Capture-DR, three edges later.
+  localparam int        RESTART_IDLE       = 6;
+  localparam int        RESTART_IDLE_TIGHT = 2;
+
   // TAP copy cleared in Test-Logic-Reset, then the BIST register selected
   task automatic tap_clear_copy();
     repeat (5) begin
@@ -2312,6 +2350,74 @@ module nxr_ring_tb;
     tap_push(0, 0);
     tap_flush();
     tap_ir(IR_BIST);
+  endtask
+
+  // BIST ends from AHB while TCK is stopped in Run-Test/Idle, then captures
+  // after the restart
+  task automatic bist_ends_under_stopped_tck(bit level, int ends, int idle);
+    bit [20:0] seen;
+    bit [20:0] copy;
+    bit [20:0] result;
+    bit [20:0] later;
+    longint    restart_count;
+    int        edges;
+    string     what;
+
+    what   = $sformatf("TCK stopped at %0b over %0d BIST %s, capture at rising edge %0d after the restart", level, ends,
+                       (ends == 1) ? string'("end") : string'("ends"), idle + 3);
+    result = bist_capture(1'b0, 1'b1, 1'b1, 1'b0, 16'h0);
+
+    // cleared copy
+    tap_clear_copy();
+    tap_bist(1'b0, bist_capture(1'b1, 1'b0, 1'b0, 1'b0, 16'h0), 21'h13, seen);
+    copy = seen & COPY_FIELDS;
+    if (copy !== 21'h0) begin
+      fail($sformatf("%s: capture before the stop DONE %0b PASS %0b FAIL %04h, expected all 0 after Test-Logic-Reset", what,
+                     copy[2], copy[3], copy[20:5]));
+    end
+
+    // BIST ends with TCK stopped
+    tck_stop(level);
+    repeat (ends) begin
+      bist_by_ahb();
+    end
+
+    // With TCK stopped at 0 the first rising edge takes the TMS already
+    // driven, so one idle bit fewer is queued.
+    repeat (level ? idle : idle - 1) begin
+      tap_push(0, 0);
+    end
+    restart_count = tck_count;
+    tck_restart();
+    fork
+      tap_bist(1'b0, bist_capture(1'b1, 1'b0, 1'b0, 1'b0, 16'h0), 21'h13, seen);
+      begin
+        do begin
+          @(posedge tap_tck);
+          #(0.01);
+        end while (tap.state != SHIFT_DR);
+        edges = int'(tck_count - restart_count);
+      end
+    join
+    if (edges != idle + 3) begin
+      fail($sformatf("%s: the bench left Capture-DR at rising edge %0d", what, edges));
+    end
+    copy = seen & COPY_FIELDS;
+    if (copy === 21'h0) begin
+      fail($sformatf("%s: DONE 0 PASS 0 FAIL 0000, an older result than the last BIST's DONE 1 PASS 1 FAIL 0000", what));
+    end else if (copy !== result) begin
+      fail($sformatf("%s: DONE %0b PASS %0b FAIL %04h, not a whole result", what, copy[2], copy[3], copy[20:5]));
+    end
+
+    // a later capture
+    tap_bist(1'b0, bist_capture(1'b1, 1'b0, 1'b0, 1'b0, 16'h0), 21'h13, seen);
+    later = seen & COPY_FIELDS;
+    if (later !== result) begin
+      fail($sformatf("%s: the next capture DONE %0b PASS %0b FAIL %04h, expected DONE 1 PASS 1 FAIL 0000", what, later[2],
+                     later[3], later[20:5]));
+    end
+    $display("%s: DONE %0b PASS %0b FAIL %04h, next capture DONE %0b PASS %0b FAIL %04h", what, copy[2], copy[3],
+             copy[20:5], later[2], later[3], later[20:5]);
   endtask
 
   // BIST from AHB while the TAP captures the BIST register over and over.
@@ -2563,6 +2669,18 @@ module nxr_ring_tb;
     end
     $display("%0d ring resets from %0d ring cycles after a BIST start, every %0d (running at %0d, ended by %0d, copy required from %0d): TAP copy kept the result %0d times",
              trials, refused_at - 4, END_STEP, refused_at, end_bound, copy_from, kept);
+
+    // BIST ends under a stopped TCK
+    for (int level = 0; level < 2; level++) begin
+      for (int ends = 1; ends <= 3; ends++) begin
+        bist_ends_under_stopped_tck(1'(level), ends, RESTART_IDLE);
+      end
+    end
+
+    // capture at the fifth edge
+    for (int level = 0; level < 2; level++) begin
+      bist_ends_under_stopped_tck(1'(level), 2, RESTART_IDLE_TIGHT);
+    end
     forget_all();
   endtask
 
