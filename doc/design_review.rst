@@ -88,7 +88,8 @@ but not yet shown on a layout.
      - One owner state (IDLE, LOAD, BIST, RUN) with one arbiter for the memory
        access port. Start, load, readback, BIST and step-length writes are
        taken only in IDLE and refused otherwise. Results reach the TAP as a
-       snapshot qualified by a synchronized done toggle.
+       snapshot qualified by a synchronized valid flag and a request and
+       acknowledge handshake.
      - Top testbench, ``owner_conflicts``
    * - R8
      - With rails shared as 1.6% top and 0.8% hop, a hop clock buffer could

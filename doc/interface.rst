@@ -361,12 +361,14 @@ REFUSED stays 1 until REQUEST is written 0. REQUEST, REFUSED and the TAP copy
 of the results (DONE, PASS, FAIL) are 0 after ``tap_trst_n`` and whenever the
 TAP controller is in Test-Logic-Reset.
 
-The TAP copy is loaded from the ring domain each time a BIST ends while TCK
-runs, and is never a mix of two results. A ring reset clears the results that
-AHB reads (section 3.2) and leaves the TAP copy as it is. A BIST that ends
-less than 5 TCK cycles before ``ring_rst_n`` falls may or may not reach the
-TAP copy, which then holds either its result or the one before it. If two or
-more BISTs end while TCK is stopped, the TAP copy may keep an older result.
+The TAP copy is loaded from the ring domain after each BIST end and is never
+a mix of two results. Once the count of section 4.3 has passed, it holds the
+result of the last BIST that ended, whether TCK ran or stopped in between and
+however many BISTs ended meanwhile. A ring reset clears the results that AHB
+reads (section 3.2) and leaves the TAP copy as it is. A BIST whose end is
+followed by fewer than 5 rising TCK edges before ``ring_rst_n`` falls may or
+may not reach the TAP copy, which then holds either its result or the one
+before it.
 
 4.3 TAP timing
 --------------

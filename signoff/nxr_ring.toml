@@ -117,14 +117,22 @@ from   = ["ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous ring reset, released through the ring reset synchronizer"
 
-# Two-flop synchronizers: the loader's request and acknowledge, the BIST result
-# toggle and done flag, the TAP's BIST request and refusal, and the ring-ready
-# level (the last bit of the reset counter) into the fabric and TAP domains.
+# Two-flop synchronizers: the loader's request and acknowledge, the BIST
+# result's request and valid flag and the TAP's acknowledge of it, the TAP's
+# BIST request and refusal, and the ring-ready level (the last bit of the reset
+# counter) into the fabric and TAP domains.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.request", "u_loader.ack", "u_bist.result_toggle", "u_bist.result_done",
-          "u_sequencer.tap_refused", "u_tap.bist_request", "u_reset.count[5]"]
+from   = ["u_ahb_slave.request", "u_loader.ack", "u_bist.result_request", "u_bist.result_valid",
+          "u_tap.result_ack", "u_sequencer.tap_refused", "u_tap.bist_request", "u_reset.count[5]"]
 reason = "handshake and level signals between the ring, fabric and TAP clocks, each through a two-flop synchronizer"
+
+# The BIST snapshot, one two-flop synchronizer a bit, sampled at the same TCK
+# edge as the result's request and valid flag.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.result_pass", "u_bist.result_fail"]
+reason = "the ring loads the snapshot only while the valid flag is low, two ring cycles after it falls and two before it rises, and every path to the TAP is bounded to one ring period, so a sample in which the synchronized valid flag is high holds one whole result with no bit changing near the edge, and the TAP copies only such a sample"
 
 # Held data of the two handshakes, captured on the synchronized edge.
 [[crossing]]
@@ -138,12 +146,6 @@ scheme = "qualified"
 from   = ["u_loader.response_rdata", "u_loader.response_error"]
 to     = ["u_ahb_slave.hrdata", "u_ahb_slave.error_q"]
 reason = "loaded in the edge that raises the acknowledge and held, with no ring reset, until the loader takes its next request; the slave captures them on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bist.result_pass", "u_bist.result_fail"]
-to     = ["u_tap.status_pass", "u_tap.status_fail"]
-reason = "loaded only at the end of a BIST, two ring cycles before the toggle flips, and not reset; the TAP captures them when the synchronized toggle changes with the synchronized done flag high"
 
 # The TAP reset acts on the TAP's own flops at any time.
 [[crossing]]

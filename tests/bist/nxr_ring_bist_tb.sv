@@ -447,7 +447,7 @@ module nxr_ring_bist_tb;
     check(status[4:3] === 2'b11, $sformatf("tap.status STATUS %08h, BIST_DONE %b BIST_PASS %b", status,
                                            status[3], status[4]));
 
-    // The TAP copy follows the done toggle through its synchronizer
+    // TAP copy through the result handshake
     repeat (8) @(posedge tap_tck);
     tap_dr(BIST_BITS, 32'h0, captured);
     check(captured[4:0] === 5'b01111,
