@@ -10,7 +10,7 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF.
 
-The top's RTL changed after its last layout (run record "ring reset crossings"). A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes, and the TAP takes the BIST done flag through a synchronizer of its own. The top has not been laid out or signed off on this RTL or on the rebuilt hop: a top run from synthesis takes about six hours before its sign-off, more than one working session on a new machine. The layout, sign-off and project-check figures of the top below all come from the run record "grid straps", made at commit 88dfc58 with the RTL before this change and the hop of the run record "hop leaf flavours". A `make` of this commit builds the top anew from synthesis on the current RTL and hop, and its stages after global route have not run yet.
+The top's RTL changed twice after its last layout. A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"). The TAP copy of the BIST results now comes through a request and acknowledge handshake with a valid flag, in place of a toggle that carried only the parity of the BIST ends, so the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A rebuild of the top from synthesis on this RTL and the rebuilt hop ran as far as the ECO stage's reroute: its detailed route alone took 3 hours 5 minutes and ended with 9 markers, and the ECO stage's reroute ended with none. The clock round, the touchup and finish rounds, the trim and grid stages, the top's sign-off and `make checks` have not run on it. The layout, sign-off and project-check figures of the top below therefore still come from the run record "grid straps", made at commit 88dfc58 with the RTL before both changes and the hop of the run record "hop leaf flavours". A `make` of this commit builds the top anew from synthesis on the current RTL and hop.
 
 The top level is not signed off. Its last layout (commit 88dfc58) stands as follows:
 
@@ -22,7 +22,7 @@ The top level is not signed off. Its last layout (commit 88dfc58) stands as foll
 - A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the previous hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the previous hand-off's). In the previous hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. The top was rebuilt on this hop on the branch (run record "branch lift"): its clock round also lifts a branch of a tap's register tree onto the tap's own net where the tree stage fed leaves beside the tap the long way round, and after four ECO rounds it has no router marker, setup +10.9 ps and hold +3.6 ps in sign-off. The skew check reads 120.9 ps (140.5 on the previous hand-off), insertion 588.2 ps and flat setup -19.0 ps (-28.1), but sign-off fails the clock slew at TT on three registers 84 um from their leaf (93.5 ps against 60), and the summed clock-buffer IR is 1.659%. That top was not handed off; the next rebuild (run record "leaf split") is the hand-off.
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
-The RTL was frozen at the run record "RTL freeze" and changed once since, in the top's ring reset crossings (run record "ring reset crossings"). The figures come from the runs named in the last column, recorded in `runs/`. Rows of the top name runs made before that change.
+The RTL was frozen at the run record "RTL freeze" and changed twice since, in the top's ring reset crossings and in the TAP copy of the BIST results (run records "ring reset crossings" and "TAP copy handshake"). The figures come from the runs named in the last column, recorded in `runs/`. Rows of the top name layouts made before those changes.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,17 +46,17 @@ The RTL was frozen at the run record "RTL freeze" and changed once since, in the
 | Scan shift through every chain | no mismatch | 22 passed, 0 failed (final netlists, all eight hops inside the top) | grid_straps (`make checks`) |
 | BIST of all 16 SRAMs on netlists | every SRAM passes | 95 of 95 (final netlists) | grid_straps (`make checks`) |
 | Four-state after reset | no unknown control output | 31 passed, 0 failed (final netlists; scan outputs gated by test mode) | grid_straps (`make checks`) |
-| Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20 (ring_reset_crossings); ring 26 of 30, 18 of 20 (`make function-ring` at a1a22ec) | signoff mutants |
-| Coverage | 90% lines and branches | hop 100%, 100% (ring_reset_crossings); ring 98.6%, 93.9% (`make function-ring` at a1a22ec) | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | hop 30 of 30, 20 of 20 (ring_reset_crossings); ring 26 of 30, 18 of 20 (`make function-ring` at 7c9ad5f) | signoff mutants |
+| Coverage | 90% lines and branches | hop 100%, 100% (ring_reset_crossings); ring 98.6%, 94.0% (`make function-ring` at 7c9ad5f) | signoff coverage |
 | Top route | no overflow, no marker | global route 0 overflow; 0 router markers after the trim stage's route (the grid stage changes no signal wire) | grid_straps |
 
 Of the six ring mutants that survive, five change nothing that a port can show with fault-free SRAMs, as read from the RTL: a hop's BIST clear flag, the BIST drain length, the BIST's read strobe outside the march (its extra reads fall in the drain, on a word that reads as expected), an owner compare that only a write in RUN would reach, and the loader's read word after it has been used. The sixth, the ring-ready term of the TAP request's edge detector, differs only when the synchronized request rises in the very cycle in which ring ready rises, which no bench run aims at. The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
-Open points and known weaknesses of the ring reset crossings (run record "ring reset crossings"):
+Open points and known weaknesses of the RTL changes since the last top layout (run records "ring reset crossings" and "TAP copy handshake"):
 
-- The top's layout past global route, its sign-off and `make checks` have not run on the changed RTL. Of the sign-off, only the early run on the placed top, the crossings group and gatesim (on the synthesized and tree-stage netlists, 24 of 24) have run on it. The sign-off well row was not tried again, since this machine has no top GDS.
-- The bench's sweep of a ring reset over the end of a BIST passes on the RTL before the change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold.
-- The TAP copy of the BIST results rests on a toggle. If two BISTs end while TCK is stopped, the toggle returns to its earlier value and the TAP copy keeps an older result, as the interface (section 4.2) states.
+- The top's layout past the ECO stage's reroute (0 markers), its sign-off and `make checks` have not run on the changed RTL. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8) and gatesim on the synthesized and tree-stage netlists (24 of 24) have run on it. The sign-off well row was not tried again, since this machine has no top GDS of this RTL.
+- The bench's sweep of a ring reset over the end of a BIST passes on the RTL before that change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold. For the same reason no bench run exercises the TAP's per-bit synchronizers of the snapshot or the valid flag's two-cycle margin, which rest on the crossings group and the SDC bound of one ring period.
+- Every BIST of the bench passes, so in the stopped-TCK cases an older whole result looks the same as the newest, and the only wrong copy they can show is the cleared one or a value that is no result. TCK is stopped only in Run-Test/Idle, well away from the BIST ends.
 - The bench's reset-cut sweeps step every cycle over the last 28 cycles of each undisturbed access and every 4 cycles before that, and some random repeats are fewer than before, to keep the bench within its time.
 
 ## Project checks
