@@ -121,15 +121,62 @@ ended with 0 markers (``eco_route_2.log``)::
     eco route: 0 markers after detailed route
     eco route: 9 keep-outs taken off
 
-The run stopped in the clock round when the session that started it ended.
-It was started again from a clone at 6bc82c8 (no flow input differs from
-9f03513, so every stamp matched) and went on from the clock round.
+The run was stopped in the clock round's repair. It was started again at
+15:15 from a clone at 6bc82c8, the same command (no flow input differs from
+9f03513, so every stamp matched), and went on from the clock round:
+
+=====================  ========  ==================================================
+Round                  Minutes   Result (its report)
+=====================  ========  ==================================================
+Clock round, repair    9         144 clock buffers added, 1,949 nets to reroute
+Clock round, route     131       1 marker; setup -10.5 ps at SS, hold -3.0 ps at FF
+Touchup round, repair  6         163 masters changed, 713 nets to reroute; setup +6.6 ps, hold +4.4 ps
+Touchup round, route   110       1 marker; setup +6.7 ps at SS, hold +2.8 ps at FF
+Finish round, repair   5         23 masters changed, 210 nets to reroute
+=====================  ========  ==================================================
+
+The clock round (``clock/eco/repair.rpt``) lifted both of tap 0's branches
+onto the tap's net (53.7 and 129.7 ps) and moved two of its gate feeds ahead
+of the tap, and split two clock nets whose far pins saw more than 60 ps of
+slew at SS (101.0 and 92.8 ps). Tap 0's 128 leaves came 10.1 to 66.7 ps
+after its target of 544.0 ps before that round; after the touchup round
+its 72 buffer leaves are 3.8 to 61.2 ps from it, and the leaves of the other
+taps lie within -7.3 and +29.9 ps (``finish.log``). The clock round's route
+gives 1 marker and the worst clock pin slew 54.8 ps
+(``clock/eco/route.rpt``), with insertion 446.0 to 587.0 ps over the ring
+clock's registers (``clock/eco/route_clock.rpt``).
+
+Each round's route took 100 to 130 minutes, where those of the run record
+"leaf split" took 43 to 46. The first two iterations of detailed route take
+about 30 minutes each even for 713 nets (``touchup_route_1.log``: 34 and 33
+minutes), and the load average stayed between 5 and 9 on twelve threads.
+The route stage was about three times slower than before as well; the
+cause was not looked into, and the logs of the earlier runs are not on
+this machine to compare iteration by iteration. The
+marker of each round is a metal spacing on M3 beside a VSS landing at the
+south edge or at a channel, which the next round covers with a keep-out
+and routes again, as in the run records "branch lift" and "leaf split"::
+
+    clock round:   M3 Metal Spacing, net9278 and VSS at (253.30, 2.18)
+    touchup round: M3 Metal Spacing, net9215 and VSS at (36.36, 136.10)
+
+The finish round's route, the trim and grid stages, the GDS, the views and
+the picture had not run when this record was written; the finish round's
+route was running (started 19:38).
 
 4. Sign-off
 ===========
 
-The whole sign-off has not run on this top. These groups ran on its earlier
-stages, each into a folder of its own:
+The hop, unchanged since the run record "ring reset crossings", was signed
+off again at b550448 with the rebuilt hop's build folder (``signoff run
+signoff/nxr_hop.toml -j 3 --record``, 54 minutes): SIGNOFF PASS, 28
+passed, with the same 15 figures in ``runs/signoff.csv`` as before::
+
+    SIGNOFF PASS nxr_hop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The whole sign-off of the top has not run on this top, and ``make checks``
+has not run on it. These groups ran on its earlier stages, each into a
+folder of its own:
 
 - ``--early build/nxr_ring/synth.v``: lock, constrained, exceptions and sdc
   pass, 4 groups (placement not applicable to a netlist).
@@ -155,6 +202,13 @@ in 17 minutes.
   shown either: zero-delay simulation does not exercise the per-bit
   synchronizers or the valid flag's margin, which rest on the crossings
   group and the SDC bound.
+- The top's layout is not finished: the finish round's route, the trim
+  and grid stages, the GDS, the views, the top's sign-off, ``make checks``
+  and the well tool row have not run on it. The hand-off stays that of the
+  run record "grid straps", made with the RTL before the mend.
+- Tap 0's leaves stay up to 61.2 ps after its target after the touchup
+  round; whether the trim stage brings
+  the skew across partitions within its 100 ps on this top is not known.
 - TCK is stopped only in Run-Test/Idle, and the BIST ends fall well after
   the stop and well before the restart. No sweep places an end within the
   last edges before a stop, and no stop falls in Shift-DR or Pause-DR.
