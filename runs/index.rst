@@ -34,7 +34,7 @@ leaf_split            nxr_ring  sign-off    +10.8     0       +3.6 (FF)   0     
 skew_trim             nxr_ring  sign-off    +24.3     0       +3.7 (FF)   0         0       152,738 (die)
 grid_straps           nxr_ring  sign-off    +22.2     0       +3.6 (FF)   0         0       152,738 (die)
 ring_reset_crossings  nxr_hop   sign-off    +28.5     0       +13.9 (FF)  0         0       13,959 (die)
-tap_copy_handshake    nxr_ring  touchup     +6.7      0       +2.8 (FF)   0         1       152,738 (die)
+tap_copy_handshake    nxr_ring  finish      +6.7      0       +3.6 (FF)   0         1       152,738 (die)
 ====================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -179,13 +179,14 @@ The TAP copy of the BIST results rested on a toggle, so two BISTs that
 ended while TCK was stopped left the copy at an older result. It now comes
 through a request and acknowledge handshake with a valid flag, and the TAP
 samples the request, the flag and every snapshot bit at one edge. The top
-was rebuilt from synthesis on this RTL through the ECO stage, the clock
-round and the touchup round: the route stage's detailed route took 3 hours
+was rebuilt from synthesis on this RTL through the ECO stage and the
+clock, touchup and finish rounds: the route stage's detailed route took 3 hours
 5 minutes and left 9 markers, the ECO stage's reroute none, and the clock
-and touchup rounds one each, an M3 spacing at a VSS landing that the next
-round covers with a keep-out. After the touchup round setup is +6.7 ps at
-SS and hold +2.8 ps at FF. Each round's route took about two hours. The
-finish round's route, the trim and grid stages, the top's sign-off and the
+touchup and finish rounds one each, an M3 spacing at a VSS landing that
+the next round covers with a keep-out; the finish round's marker has no
+round after it. After the finish round setup is +6.7 ps at SS and hold
++3.6 ps at FF. Each round's route took 1.3 to 2.2 hours. The trim and
+grid stages, the top's sign-off and the
 project checks have not run on it, so the hand-off stays that of the run
 record "grid straps". The hop was signed off again at b550448: PASS, 28 groups, the same figures (run record "TAP copy
 handshake").

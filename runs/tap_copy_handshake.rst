@@ -133,6 +133,7 @@ Clock round, route     131       1 marker; setup -10.5 ps at SS, hold -3.0 ps at
 Touchup round, repair  6         163 masters changed, 713 nets to reroute; setup +6.6 ps, hold +4.4 ps
 Touchup round, route   110       1 marker; setup +6.7 ps at SS, hold +2.8 ps at FF
 Finish round, repair   5         23 masters changed, 210 nets to reroute
+Finish round, route    81        1 marker; setup +6.7 ps at SS, hold +3.6 ps at FF
 =====================  ========  ==================================================
 
 The clock round (``clock/eco/repair.rpt``) lifted both of tap 0's branches
@@ -146,7 +147,7 @@ gives 1 marker and the worst clock pin slew 54.8 ps
 (``clock/eco/route.rpt``), with insertion 446.0 to 587.0 ps over the ring
 clock's registers (``clock/eco/route_clock.rpt``).
 
-Each round's route took 100 to 130 minutes, where those of the run record
+Each round's route took 81 to 131 minutes, where those of the run record
 "leaf split" took 43 to 46. The first two iterations of detailed route take
 about 30 minutes each even for 713 nets (``touchup_route_1.log``: 34 and 33
 minutes), and the load average stayed between 5 and 9 on twelve threads.
@@ -159,10 +160,13 @@ and routes again, as in the run records "branch lift" and "leaf split"::
 
     clock round:   M3 Metal Spacing, net9278 and VSS at (253.30, 2.18)
     touchup round: M3 Metal Spacing, net9215 and VSS at (36.36, 136.10)
+    finish round:  M3 Metal Spacing, net9218 and VSS at (36.40, 171.69)
 
-The finish round's route, the trim and grid stages, the GDS, the views and
-the picture had not run when this record was written; the finish round's
-route was running (started 19:38).
+The finish round is the last round that routes more than the trim stage's
+own nets, so its marker is still in the layout that the trim stage reads;
+in the run record "branch lift" the finish round had ended with none. The trim stage had started (21:00) and the grid stage,
+the GDS, the views and the picture had not run when this record was
+written.
 
 4. Sign-off
 ===========
@@ -174,7 +178,14 @@ passed, with the same 15 figures in ``runs/signoff.csv`` as before::
 
     SIGNOFF PASS nxr_hop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The whole sign-off of the top has not run on this top, and ``make checks``
+Two groups ran on the touchup round's database (``signoff run
+signoff/nxr_ring.toml --only clocks,electrical -D
+stage=touchup/eco/final``, 75 minutes beside the finish round's route)::
+
+    PASS  electrical   13 of 13 items passed, 504 s
+    PASS  clocks       22 of 22 items passed, 4524 s
+
+The whole sign-off has not run on this top, and ``make checks``
 has not run on it. These groups ran on its earlier stages, each into a
 folder of its own:
 
@@ -202,8 +213,10 @@ in 17 minutes.
   shown either: zero-delay simulation does not exercise the per-bit
   synchronizers or the valid flag's margin, which rest on the crossings
   group and the SDC bound.
-- The top's layout is not finished: the finish round's route, the trim
-  and grid stages, the GDS, the views, the top's sign-off, ``make checks``
+- The finish round left one M3 spacing marker at a VSS landing
+  (``net9218`` at (36.40, 171.69)), which no later stage routes again as
+  the flow stands.
+- The top's layout is not finished: the trim and grid stages, the GDS, the views, the top's sign-off, ``make checks``
   and the well tool row have not run on it. The hand-off stays that of the
   run record "grid straps", made with the RTL before the mend.
 - Tap 0's leaves stay up to 61.2 ps after its target after the touchup

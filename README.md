@@ -10,7 +10,7 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. It was signed off again, unchanged, at b550448: PASS, 28 groups, the same figures.
 
-The top's RTL changed twice after its last layout. A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"). The TAP copy of the BIST results now comes through a request and acknowledge handshake with a valid flag, in place of a toggle that carried only the parity of the BIST ends, so the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A rebuild of the top from synthesis on this RTL and the rebuilt hop has run through the ECO stage, the clock round and the touchup round: its detailed route alone took 3 hours 5 minutes and ended with 9 markers, the ECO stage's reroute ended with none, and the clock and touchup rounds with one each (an M3 spacing at a VSS landing, which the next round covers with a keep-out); after the touchup round setup is +6.7 ps at SS and hold +2.8 ps at FF. The finish round's route, the trim and grid stages, the top's sign-off and `make checks` have not run on it. The layout, sign-off and project-check figures of the top below therefore still come from the run record "grid straps", made at commit 88dfc58 with the RTL before both changes and the hop of the run record "hop leaf flavours". A `make` of this commit builds the top anew from synthesis on the current RTL and hop.
+The top's RTL changed twice after its last layout. A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"). The TAP copy of the BIST results now comes through a request and acknowledge handshake with a valid flag, in place of a toggle that carried only the parity of the BIST ends, so the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A rebuild of the top from synthesis on this RTL and the rebuilt hop has run through the ECO stage and the clock, touchup and finish rounds: its detailed route alone took 3 hours 5 minutes and ended with 9 markers, the ECO stage's reroute ended with none, and the clock, touchup and finish rounds with one each (an M3 spacing at a VSS landing, which the next round covers with a keep-out; the finish round's has no round after it); after the finish round setup is +6.7 ps at SS and hold +3.6 ps at FF, and the clocks and electrical groups of sign-off pass on the touchup round's database. The trim and grid stages, the top's sign-off and `make checks` have not run on it. The layout, sign-off and project-check figures of the top below therefore still come from the run record "grid straps", made at commit 88dfc58 with the RTL before both changes and the hop of the run record "hop leaf flavours". A `make` of this commit builds the top anew from synthesis on the current RTL and hop.
 
 The top level is not signed off. Its last layout (commit 88dfc58) stands as follows:
 
@@ -54,7 +54,7 @@ Of the six ring mutants that survive, five change nothing that a port can show w
 
 Open points and known weaknesses of the RTL changes since the last top layout (run records "ring reset crossings" and "TAP copy handshake"):
 
-- The top's layout past the touchup round (1 marker, setup +6.7 ps, hold +2.8 ps), its sign-off and `make checks` have not run on the changed RTL. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8) and gatesim on the synthesized and tree-stage netlists (24 of 24) have run on it. The sign-off well row was not tried again, since this machine has no top GDS of this RTL.
+- The top's layout past the finish round (1 marker at a VSS landing, setup +6.7 ps, hold +3.6 ps), its sign-off and `make checks` have not run on the changed RTL. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8) and gatesim on the synthesized and tree-stage netlists (24 of 24) have run on it. The sign-off well row was not tried again, since this machine has no top GDS of this RTL.
 - The bench's sweep of a ring reset over the end of a BIST passes on the RTL before that change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold. For the same reason no bench run exercises the TAP's per-bit synchronizers of the snapshot or the valid flag's two-cycle margin, which rest on the crossings group and the SDC bound of one ring period.
 - Every BIST of the bench passes, so in the stopped-TCK cases an older whole result looks the same as the newest, and the only wrong copy they can show is the cleared one or a value that is no result. TCK is stopped only in Run-Test/Idle, well away from the BIST ends.
 - The bench's reset-cut sweeps step every cycle over the last 28 cycles of each undisturbed access and every 4 cycles before that, and some random repeats are fewer than before, to keep the bench within its time.
