@@ -24,7 +24,7 @@ TOP_SOURCES_place     = flow/scripts/top_place.tcl flow/scripts/top_scan_chains.
 TOP_SOURCES_cts       = flow/scripts/top_cts.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_groute    = flow/scripts/top_groute.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_final     = flow/scripts/top_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_SOURCES_eco       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_eco       = flow/scripts/top_eco.tcl flow/scripts/eco_markers.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_gds       = $(TOP_LYT)
 TOP_SOURCES_picture   = flow/scripts/gds_picture.py
 TOP_SOURCES_views_SS  = flow/scripts/top_views.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc constraints/nxr_ring.shift.sdc
@@ -154,7 +154,7 @@ $(TOP_BUILD)/clock/eco/final.def $(TOP_BUILD)/clock/eco/final.spef $(TOP_BUILD)/
 # A third round of top_eco.tcl on the clock round's routed database mends the
 # setup, hold and router markers that the clock round leaves, with touchup/
 # as its build folder.
-TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_touchup       = flow/scripts/top_eco.tcl flow/scripts/eco_markers.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_touchup_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/touchup/eco/repaired.odb: $(TOP_BUILD)/clock/eco/final.odb $(TOP_BUILD)/stamps/touchup.sha
 	NXR_BUILD=$(TOP_BUILD)/touchup NXR_ECO_SOURCE=$(TOP_BUILD)/clock/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
@@ -173,7 +173,7 @@ $(TOP_BUILD)/touchup/eco/final.def $(TOP_BUILD)/touchup/eco/final.spef $(TOP_BUI
 # reached 0.344 ns against 0.32; in the run record "branch lift" it left two
 # M3 spacing markers between net9455 and a VSS landing at the east edge.
 # The trim stage below reads its outputs in finish/eco/.
-TOP_SOURCES_finish       = flow/scripts/top_eco.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
+TOP_SOURCES_finish       = flow/scripts/top_eco.tcl flow/scripts/eco_markers.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_finish_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/finish/eco/repaired.odb: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/finish.sha
 	NXR_BUILD=$(TOP_BUILD)/finish NXR_ECO_SOURCE=$(TOP_BUILD)/touchup/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
@@ -197,10 +197,11 @@ $(TOP_BUILD)/finish/eco/final.def $(TOP_BUILD)/finish/eco/final.spef $(TOP_BUILD
 # ring (both netlists, each level's extraction); top_eco_trim.tcl trims the
 # clock at SS into trim/eco/clocked.odb, top_eco_trim_setup.tcl sets the
 # hold buffers and moves the registers at SS and FF into
-# trim/eco/repaired.odb, and top_eco_route.tcl routes it into trim/eco/,
-# the hand-off.
+# trim/eco/repaired.odb, with the wires of the nets at the finish round's
+# markers taken off and keep-outs over the supply landings there, and
+# top_eco_route.tcl routes it into trim/eco/.
 TOP_SOURCES_trim = flow/scripts/top_hop_window.tcl flow/scripts/top_flat_slacks.tcl scripts/flat_design.tcl \
-                   flow/scripts/top_eco_trim.tcl flow/scripts/top_eco_trim_setup.tcl \
+                   flow/scripts/top_eco_trim.tcl flow/scripts/top_eco_trim_setup.tcl flow/scripts/eco_markers.tcl \
                    flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_trim_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_TRIM_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/finish/eco/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/finish/eco/final.spef \

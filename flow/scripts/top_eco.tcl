@@ -24,6 +24,7 @@ set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/top_clock_flavours.tcl
+source [file dirname [info script]]/eco_markers.tcl
 
 # NXR_ECO_SOURCE names the routed database, SPEF and marker report that a
 # round repairs: the route stage's final by default, or an earlier round's
@@ -47,71 +48,10 @@ report_timing $eco/eco_before_timing.rpt
 # ----------------------------------------------------------------------------
 # Nets to reroute
 # ----------------------------------------------------------------------------
-# Nets named in the route stage's marker report, supplies left out
-set marked {}
-set report [open [file dirname $source]/route_drc.rpt]
-set text [read $report]
-close $report
-foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} {
-      lappend marked $name
-    }
-  }
-}
-puts "eco: [llength $marked] nets with router markers: $marked"
-
-# A marker between a signal wire and a supply's via landing came back after
-# every round of the trunk rebuild: the M3 spacing marker between net9343
-# and a VSS stack at (36.18, 145.82) in the west turnaround (run record
-# "trunk rebuild"). The landing, that is the supply's vias on the marker's
-# layer within 0.1 um of the marker, gets a keep-out (a routing obstruction)
-# 50 nm larger on every side, so that the rerouted net keeps away from it.
-# The route session takes every keep-out off again once it has routed.
-set keepouts 0
-set tech  [ord::get_db_tech]
-set units [$block getDbUnitsPerMicron]
-set pattern {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-foreach {- sources x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $text] {
-  foreach supply {VDD VSS} {
-    if {"net:$supply" ni [regexp -all -inline {\S+} $sources]} continue
-    set reach [expr {round(0.1 * $units)}]
-    set mx0 [expr {round($x0 * $units) - $reach}]
-    set my0 [expr {round($y0 * $units) - $reach}]
-    set mx1 [expr {round($x1 * $units) + $reach}]
-    set my1 [expr {round($y1 * $units) + $reach}]
-    set landing {}
-    foreach swire [[$block findNet $supply] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} continue
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        if {$layer_name ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} continue
-        if {![llength $landing]} {
-          set landing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-          lassign $landing lx0 ly0 lx1 ly1
-          set landing [list [expr {min($lx0, [$box xMin])}] [expr {min($ly0, [$box yMin])}] \
-                            [expr {max($lx1, [$box xMax])}] [expr {max($ly1, [$box yMax])}]]
-        }
-      }
-    }
-    if {![llength $landing]} {
-      error "eco: marker on $layer_name at ($x0, $y0) names $supply, but no $supply via on $layer_name is within 0.1 um"
-    }
-    lassign $landing lx0 ly0 lx1 ly1
-    set bloat [expr {round(0.05 * $units)}]
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [expr {$lx0 - $bloat}] [expr {$ly0 - $bloat}] [expr {$lx1 + $bloat}] [expr {$ly1 + $bloat}]
-    incr keepouts
-    puts [format "eco: %s keep-out over the %s landing at (%.3f, %.3f) - (%.3f, %.3f)" $layer_name $supply \
-      [expr {$lx0 / double($units)}] [expr {$ly0 / double($units)}] [expr {$lx1 / double($units)}] [expr {$ly1 / double($units)}]]
-  }
-}
-puts "eco: $keepouts keep-outs over supply landings at markers"
+# Nets named in the source's marker report, supplies left out, and keep-outs
+# over the supply landings at its markers (eco_markers.tcl)
+set marked   [eco_markers $block [file dirname $source]/route_drc.rpt eco]
+set keepouts $::eco_markers_keepouts
 
 # The pins of every signal net before the repair, so that a net whose pins
 # change (a new buffer, a removed one, a moved load) is found afterwards.

@@ -19,10 +19,11 @@
 # the top at each corner do not fall below zero.
 #
 # Register moves. The registers that top_eco_trim.tcl found on a branch's
-# own net (eco/moves.rpt) move to their leaf's net, and only the nets that
-# they leave and join are routed again by top_eco_route.tcl.
+# own net (eco/moves.rpt) move to their leaf's net, and the nets that they
+# leave and join are routed again by top_eco_route.tcl, with the nets that
+# the source's marker report names.
 #
-# Inputs:  NXR_ECO_SOURCE.spef, eco/clocked.odb, eco/moves.rpt,
+# Inputs:  NXR_ECO_SOURCE.spef, its route_drc.rpt, eco/clocked.odb, eco/moves.rpt,
 #          NXR_FLAT_SLACKS_SS, NXR_FLAT_SLACKS_FF
 # Outputs: eco/repaired.odb, eco/trim_setup.rpt
 set level   nxr_ring
@@ -30,6 +31,7 @@ set corners {SS FF}
 source [file dirname [info script]]/common_setup.tcl
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/top_clock_flavours.tcl
+source [file dirname [info script]]/eco_markers.tcl
 
 foreach name {NXR_ECO_SOURCE NXR_FLAT_SLACKS_SS NXR_FLAT_SLACKS_FF} {
   if {![info exists ::env($name)]} {
@@ -188,6 +190,20 @@ close $file
 remove_fillers
 global_route -start_incremental
 set rewired {}
+
+# The nets that the finish round's route left markers on are routed again
+# here, with keep-outs over the supply landings at those markers, since no
+# later stage routes them (eco_markers.tcl). In the run record "TAP copy
+# handshake" that round left one M3 spacing marker between net9218 and a
+# VSS landing at (36.40, 171.69).
+set marked [eco_markers $block [file dirname $source]/route_drc.rpt "trim setup"]
+set keepouts $::eco_markers_keepouts
+foreach name $marked {
+  if {[$block findNet $name] eq "NULL"} {
+    error "trim setup: marked net $name is not in the design"
+  }
+  dict set rewired $name 1
+}
 set moved {}
 foreach line [split $text \n] {
   if {[regexp {^\s*(#|$)} $line]} continue
@@ -230,6 +246,8 @@ puts $report [format "%-22s %.1f ps before, %.1f ps after (estimated from this s
 puts $report [format "%-22s %d" hold_cells_to_lvt [llength $swapped]]
 puts $report [format "%-22s %.1f to %.1f ps (SS), hold %.1f to %.1f ps (FF)" worst_setup $setup_start $setup_end $hold_start $hold_end]
 puts $report [format "%-22s %d" registers_moved [llength $moved]]
+puts $report [format "%-22s %d" marked_nets [llength $marked]]
+puts $report [format "%-22s %d" eco_keepouts $keepouts]
 puts $report [format "%-22s %d" eco_rerouted_nets [llength [dict keys $rewired]]]
 puts $report "hold cells to LVT:"
 foreach line $lines {
