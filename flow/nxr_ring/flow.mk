@@ -114,9 +114,17 @@ TOP_SOURCES_eco_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides
 $(TOP_BUILD)/eco/repaired.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/stamps/eco.sha
 	NXR_THREADS=$(TOP_ROUTE_THREADS) $(TOP_STAGE) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
-# $(call eco_route,ROOT,LOG): route ROOT/eco/repaired.odb into ROOT/eco/final.*
-# with top_eco_route.tcl, whose build folder is ROOT, logs LOG_1.log on.
-eco_route = free=""; \
+# $(call eco_route,ROOT,LOG[,FREE]): route ROOT/eco/repaired.odb into
+# ROOT/eco/final.* with top_eco_route.tcl, whose build folder is ROOT, logs
+# LOG_1.log on. FREE names instances to free from the first attempt on.
+# TOP_ECO_FREE passes them to the ECO stage's route: the route stage's
+# wires are the same at every run with the same inputs and thread count, so
+# an instance that a failed attempt named fails the same way again (the SE
+# pin of u_control_pipe.g_gather[0].east_fail[10] in the run record "TAP copy
+# handshake", which cost an hour's attempt). Names are given as the
+# database spells them, with each $ written $$ for make.
+TOP_ECO_FREE ?=
+eco_route = free='$(strip $(3))'; \
 	for attempt in 1 2 3; do \
 	  log=$(2)_$$attempt.log; \
 	  echo "ECO route attempt $$attempt, freed instances: $${free:-none}"; \
@@ -131,7 +139,7 @@ eco_route = free=""; \
 	echo "ECO route failed three times on pins without access point: $$free" >&2; exit 1
 
 $(TOP_BUILD)/eco/final.odb: $(TOP_BUILD)/eco/repaired.odb $(TOP_BUILD)/stamps/eco_route.sha
-	@$(call eco_route,$(TOP_BUILD),$(TOP_BUILD)/eco_route)
+	@$(call eco_route,$(TOP_BUILD),$(TOP_BUILD)/eco_route,$(TOP_ECO_FREE))
 
 $(TOP_BUILD)/eco/final.def $(TOP_BUILD)/eco/final.spef $(TOP_BUILD)/eco/final.v $(TOP_BUILD)/eco/route_drc.rpt: \
   $(TOP_BUILD)/eco/final.odb
