@@ -35,6 +35,7 @@ skew_trim             nxr_ring  sign-off    +24.3     0       +3.7 (FF)   0     
 grid_straps           nxr_ring  sign-off    +22.2     0       +3.6 (FF)   0         0       152,738 (die)
 ring_reset_crossings  nxr_hop   sign-off    +28.5     0       +13.9 (FF)  0         0       13,959 (die)
 tap_copy_handshake    nxr_ring  finish      +6.7      0       +3.6 (FF)   0         1       152,738 (die)
+handshake_rebuild     nxr_ring  touchup     +6.7      0       +2.8 (FF)   0         1       152,738 (die)
 ====================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -190,3 +191,14 @@ grid stages, the top's sign-off and the
 project checks have not run on it, so the hand-off stays that of the run
 record "grid straps". The hop was signed off again at b550448: PASS, 28 groups, the same figures (run record "TAP copy
 handshake").
+
+The build folder of that top was lost with the machine, and the hop and
+the top were built again from synthesis on a new one. The hop's sign-off
+gave the same figures (PASS, 28 groups), and the top gave the same figures
+as before through the touchup round, whose route left one M3 marker at a
+VSS landing, setup +6.7 ps at SS and hold +2.8 ps at FF. Routes took 43 to
+48 minutes a round on this machine (110 to 131 on the earlier one). The
+trim stage now routes the nets at the finish round's markers again, and
+the ECO stage's route can be told the instance to free from its first
+attempt. The run was stopped in the finish round; the hand-off stays that
+of the run record "grid straps" (run record "handshake rebuild").

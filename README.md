@@ -8,11 +8,13 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. It was signed off again, unchanged, at b550448: PASS, 28 groups, the same figures.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. It was signed off again, unchanged, at b550448, and once more after it was rebuilt from synthesis on a new machine (run record "handshake rebuild"): PASS, 28 groups, the same figures.
 
-The top's RTL changed twice after its last layout. A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"). The TAP copy of the BIST results now comes through a request and acknowledge handshake with a valid flag, in place of a toggle that carried only the parity of the BIST ends, so the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A rebuild of the top from synthesis on this RTL and the rebuilt hop has run through the ECO stage and the clock, touchup and finish rounds: its detailed route alone took 3 hours 5 minutes and ended with 9 markers, the ECO stage's reroute ended with none, and the clock, touchup and finish rounds with one each (an M3 spacing at a VSS landing, which the next round covers with a keep-out; the finish round's has no round after it); after the finish round setup is +6.7 ps at SS and hold +3.6 ps at FF, and the clocks and electrical groups of sign-off pass on the touchup round's database. The trim and grid stages, the top's sign-off and `make checks` have not run on it. The layout, sign-off and project-check figures of the top below therefore still come from the run record "grid straps", made at commit 88dfc58 with the RTL before both changes and the hop of the run record "hop leaf flavours". A `make` of this commit builds the top anew from synthesis on the current RTL and hop.
+The top's RTL changed twice after its last layout. A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"). The TAP copy of the BIST results now comes through a request and acknowledge handshake with a valid flag, in place of a toggle that carried only the parity of the BIST ends, so the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). The top's layout on this RTL is not finished. Its build folder was lost with the machine after the finish round (run record "TAP copy handshake"), and the hop and the top were built again from synthesis at this RTL (run record "handshake rebuild"): the hop's sign-off gave the same figures again, and the top gave the same figures as before at every stage that ran, through the route stage (9 markers), the ECO stage (0 markers), the clock round (1 marker) and the touchup round (1 marker at a VSS landing, which the finish round covers with a keep-out; setup +6.7 ps at SS, hold +2.8 ps at FF). The finish round, the trim stage (which now routes the nets at the finish round's markers again), the grid stage, the GDS, the views, the picture, the top's sign-off, `make checks` and the well row's stand-in check have not run on it.
 
-The top level is not signed off. Its last layout (commit 88dfc58) stands as follows:
+The last finished layout of the top is therefore that of commit 88dfc58 (run record "grid straps"), made with the RTL before both changes, and its netlist, GDS and views still hold the four crossing faults that the changes mend: a ring-side AHB access cut by a ring reset while its acknowledge crosses back is answered OKAY, with read data of 0 or a write that was not done (a window read in IDLE, and a window write or read refused in RUN); and the TAP copy of the BIST results keeps an older result when two BISTs end while TCK is stopped, or mixes two results when a ring reset falls at the TCK edge that copies the snapshot. The layout, sign-off and project-check figures of the top below come from that layout. A `make` of this commit builds the top anew from synthesis on the current RTL and hop.
+
+The top level is not signed off. Its last finished layout (commit 88dfc58, with the faults above) stands as follows:
 
 - It was rebuilt from synthesis with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"), routed again from the same global route with the trunk's guides moved up to M6 and M7 (run record "trunk on M6"), and rebuilt on the flavoured hop (run records "branch lift" and "leaf split"). `make top-eco` then runs four rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/` and `build/nxr_ring/finish/eco/`. A trim stage follows into `build/nxr_ring/trim/eco/` (run record "skew trim"): with the hops' register arrivals and the flat slack through the top's hold buffers read from the flat ring, `top_eco_trim.tcl` fits the top's ring registers into the window that the hops leave under the skew limit by the flavour of the clock cells above them, `top_eco_trim_setup.tcl` sets the hold buffers on the hop inputs to LVT where flat setup needs it and moves a register off a branch's own net, and only that register's two nets are routed again. A grid stage then widens the top's M8 and M9 straps, which carry only power, from 1.6 to 2.0 um on the routed database into `build/nxr_ring/grid/eco/` (run record "grid straps"), so that no signal wire changes. The grid stage is the hand-off: the GDS, the views, the sign-off and the project checks read it.
 - `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "grid straps"). Setup (+22.2 ps), hold (+3.6 ps), clock and signal slew, routing, DRC and IR (1.15%) all pass. The clock round gives a leaf whose far registers see more than sign-off's 60 ps of clock slew a copy of itself for them; the rebuild of the run record "branch lift" had failed there on three registers 84 um from their leaf (93.5 ps).
@@ -22,7 +24,7 @@ The top level is not signed off. Its last layout (commit 88dfc58) stands as foll
 - A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the previous hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the previous hand-off's). In the previous hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. The top was rebuilt on this hop on the branch (run record "branch lift"): its clock round also lifts a branch of a tap's register tree onto the tap's own net where the tree stage fed leaves beside the tap the long way round, and after four ECO rounds it has no router marker, setup +10.9 ps and hold +3.6 ps in sign-off. The skew check reads 120.9 ps (140.5 on the previous hand-off), insertion 588.2 ps and flat setup -19.0 ps (-28.1), but sign-off fails the clock slew at TT on three registers 84 um from their leaf (93.5 ps against 60), and the summed clock-buffer IR is 1.659%. That top was not handed off; the next rebuild (run record "leaf split") is the hand-off.
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
-The RTL was frozen at the run record "RTL freeze" and changed twice since, in the top's ring reset crossings and in the TAP copy of the BIST results (run records "ring reset crossings" and "TAP copy handshake"). The figures come from the runs named in the last column, recorded in `runs/`. Rows of the top name layouts made before those changes.
+The RTL was frozen at the run record "RTL freeze" and changed twice since, in the top's ring reset crossings and in the TAP copy of the BIST results (run records "ring reset crossings" and "TAP copy handshake"). The figures come from the runs named in the last column, recorded in `runs/`. Rows of the top name layouts made before those changes, which hold the faults that the changes mend.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ Of the six ring mutants that survive, five change nothing that a port can show w
 
 Open points and known weaknesses of the RTL changes since the last top layout (run records "ring reset crossings" and "TAP copy handshake"):
 
-- The top's layout past the finish round (1 marker at a VSS landing, setup +6.7 ps, hold +3.6 ps), its sign-off and `make checks` have not run on the changed RTL. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8) and gatesim on the synthesized and tree-stage netlists (24 of 24) have run on it. The sign-off well row was not tried again, since this machine has no top GDS of this RTL.
+- The top's layout on the changed RTL has run through the touchup round (run record "handshake rebuild"); the finish round, the trim and grid stages, its sign-off, `make checks` and the well row's stand-in check have not run on it. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8), gatesim on the synthesized and tree-stage netlists (24 of 24), and the clocks and electrical groups on the touchup round's database of the earlier build have run on it (run record "TAP copy handshake"). Whether the trim stage brings the skew across partitions within 100 ps on this top is not known: tap 0's leaves were up to 61.2 ps after their target after the touchup round.
 - The bench's sweep of a ring reset over the end of a BIST passes on the RTL before that change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold. For the same reason no bench run exercises the TAP's per-bit synchronizers of the snapshot or the valid flag's two-cycle margin, which rest on the crossings group and the SDC bound of one ring period.
 - Every BIST of the bench passes, so in the stopped-TCK cases an older whole result looks the same as the newest, and the only wrong copy they can show is the cleared one or a value that is no result. TCK is stopped only in Run-Test/Idle, well away from the BIST ends.
 - The bench's reset-cut sweeps step every cycle over the last 28 cycles of each undisturbed access and every 4 cycles before that, and some random repeats are fewer than before, to keep the bench within its time.
