@@ -174,13 +174,12 @@ $(TOP_BUILD)/touchup/eco/final.odb: $(TOP_BUILD)/touchup/eco/repaired.odb $(TOP_
 $(TOP_BUILD)/touchup/eco/final.def $(TOP_BUILD)/touchup/eco/final.spef $(TOP_BUILD)/touchup/eco/final.v: \
   $(TOP_BUILD)/touchup/eco/final.odb
 
-# A fourth round of top_eco.tcl on the last round's routed database, with
-# finish/ as its build folder, for what that round's own reroute left: in
-# the run record "trunk on M6" its reroute lengthened one scan net of the
-# west turnaround (_01323_, driven by an SDFHx1), whose slew at SS then
-# reached 0.344 ns against 0.32; in the run record "branch lift" it left two
-# M3 spacing markers between net9455 and a VSS landing at the east edge.
-# The trim stage below reads its outputs in finish/eco/.
+# A fourth round of top_eco.tcl on the touchup round's routed database, with
+# finish/ as its build folder (make top-finish), is outside the chain: the
+# trim stage reads the touchup round's outputs and routes the nets at that
+# round's markers again itself. The round last ran at aad1e15, and stays for
+# a touchup route that leaves a timing or slew fault, such as a rerouted
+# scan net whose slew at SS passes 0.32 ns (run record "trunk on M6").
 TOP_SOURCES_finish       = flow/scripts/top_eco.tcl flow/scripts/eco_markers.tcl flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_finish_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 $(TOP_BUILD)/finish/eco/repaired.odb: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/finish.sha
@@ -196,7 +195,7 @@ $(TOP_BUILD)/finish/eco/final.def $(TOP_BUILD)/finish/eco/final.spef $(TOP_BUILD
 # The trim stage fits the top's ring registers into the window that the
 # hops' own registers leave under the skew limit, by the flavour of the
 # clock cells above them, and brings flat setup on the hop inputs up by the
-# flavour of the top's hold buffers there, on the finish round's routed
+# flavour of the top's hold buffers there, on the touchup round's routed
 # database. A flavour keeps its footprint and wires; only a register that
 # sits on a branch's own net, too far from the registers below that branch,
 # moves to a leaf's net, and those nets are routed again.
@@ -205,24 +204,24 @@ $(TOP_BUILD)/finish/eco/final.def $(TOP_BUILD)/finish/eco/final.spef $(TOP_BUILD
 # ring (both netlists, each level's extraction); top_eco_trim.tcl trims the
 # clock at SS into trim/eco/clocked.odb, top_eco_trim_setup.tcl sets the
 # hold buffers and moves the registers at SS and FF into
-# trim/eco/repaired.odb, with the wires of the nets at the finish round's
+# trim/eco/repaired.odb, with the wires of the nets at the touchup round's
 # markers taken off and keep-outs over the supply landings there, and
 # top_eco_route.tcl routes it into trim/eco/.
 TOP_SOURCES_trim = flow/scripts/top_hop_window.tcl flow/scripts/top_flat_slacks.tcl scripts/flat_design.tcl \
                    flow/scripts/top_eco_trim.tcl flow/scripts/top_eco_trim_setup.tcl flow/scripts/eco_markers.tcl \
                    flow/scripts/top_clock_flavours.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
 TOP_SOURCES_trim_route = flow/scripts/top_eco_route.tcl flow/scripts/trunk_guides.tcl $(TOP_SETUP) constraints/nxr_ring.func.sdc
-TOP_TRIM_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/finish/eco/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/finish/eco/final.spef \
+TOP_TRIM_FLAT = FLAT_TOP_NETLIST=$(TOP_BUILD)/touchup/eco/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/touchup/eco/final.spef \
                 FLAT_HOP_NETLIST=$(HOP_BUILD)/final.v FLAT_HOP_VIEWS=$(HOP_VIEWS) FLAT_THREADS=1
-TOP_TRIM = NXR_BUILD=$(TOP_BUILD)/trim NXR_ECO_SOURCE=$(TOP_BUILD)/finish/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
+TOP_TRIM = NXR_BUILD=$(TOP_BUILD)/trim NXR_ECO_SOURCE=$(TOP_BUILD)/touchup/eco/final NXR_HOP_VIEWS=$(HOP_VIEWS) \
            NXR_HOP_WINDOW=$(TOP_BUILD)/trim/hop_window.rpt NXR_FLAT_SLACKS_SS=$(TOP_BUILD)/trim/flat_slacks_SS.rpt \
            NXR_FLAT_SLACKS_FF=$(TOP_BUILD)/trim/flat_slacks_FF.rpt NXR_THREADS=4
-$(TOP_BUILD)/trim/hop_window.rpt: $(TOP_BUILD)/finish/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
+$(TOP_BUILD)/trim/hop_window.rpt: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
 	mkdir -p $(TOP_BUILD)/trim
 	$(TOP_TRIM_FLAT) FLAT_WORK=$(TOP_BUILD)/trim/flat_window HOP_WINDOW=$@ \
 	  sta -no_init -no_splash -exit flow/scripts/top_hop_window.tcl > $(TOP_BUILD)/trim_window.log 2>&1
 
-$(TOP_BUILD)/trim/flat_slacks_%.rpt: $(TOP_BUILD)/finish/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
+$(TOP_BUILD)/trim/flat_slacks_%.rpt: $(TOP_BUILD)/touchup/eco/final.odb $(TOP_BUILD)/stamps/trim.sha
 	mkdir -p $(TOP_BUILD)/trim
 	$(TOP_TRIM_FLAT) FLAT_CORNER=$* FLAT_WORK=$(TOP_BUILD)/trim/flat_$* FLAT_SLACKS=$@ \
 	  sta -no_init -no_splash -exit flow/scripts/top_flat_slacks.tcl > $(TOP_BUILD)/trim_slacks_$*.log 2>&1
@@ -301,12 +300,13 @@ $(TOP_VIEWS_DIR)/nxr_ring_typical.lib: $(TOP_FINAL).odb $(HOP_VIEWS)/nxr_hop_typ
 $(TOP_VIEWS_DIR)/nxr_ring_fast.lib: $(TOP_FINAL).odb $(HOP_VIEWS)/nxr_hop_fast.lib $(TOP_BUILD)/stamps/views_FF.sha
 	NXR_FINAL=$(TOP_FINAL) TOP_CORNER=FF $(TOP_STAGE) flow/scripts/top_views.tcl > $(TOP_BUILD)/views_FF.log 2>&1
 
-.PHONY: top-place top-cts top-groute top-route top-eco top-gds top-handoff top-picture top-signoff
+.PHONY: top-place top-cts top-groute top-route top-eco top-finish top-gds top-handoff top-picture top-signoff
 top-place:   $(TOP_BUILD)/place.odb
 top-cts:     $(TOP_BUILD)/cts.odb
 top-groute:  $(TOP_BUILD)/groute.odb
 top-route:   $(TOP_BUILD)/final.odb
 top-eco:     $(TOP_FINAL).odb
+top-finish:  $(TOP_BUILD)/finish/eco/final.odb
 top-gds:     $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/layout.png
 top-handoff: $(TOP_BUILD)/final.gds $(TOP_VIEWS_DIR)/nxr_ring_slow.lib $(TOP_VIEWS_DIR)/nxr_ring_typical.lib $(TOP_VIEWS_DIR)/nxr_ring_fast.lib

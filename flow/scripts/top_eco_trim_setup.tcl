@@ -191,11 +191,11 @@ remove_fillers
 global_route -start_incremental
 set rewired {}
 
-# The nets that the finish round's route left markers on are routed again
+# The nets that the touchup round's route left markers on are routed again
 # here, with keep-outs over the supply landings at those markers, since no
-# later stage routes them (eco_markers.tcl). In the run record "TAP copy
-# handshake" that round left one M3 spacing marker between net9218 and a
-# VSS landing at (36.40, 171.69).
+# later stage routes them (eco_markers.tcl). In the run record "handshake
+# rebuild" that round left one M3 spacing marker between net9215 and a VSS
+# landing at (36.36, 136.10).
 set marked [eco_markers $block [file dirname $source]/route_drc.rpt "trim setup"]
 set keepouts $::eco_markers_keepouts
 foreach name $marked {
