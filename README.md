@@ -8,20 +8,18 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. It was signed off again, unchanged, at b550448, and once more after it was rebuilt from synthesis on a new machine (run record "handshake rebuild"): PASS, 28 groups, the same figures.
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. Rebuilt from synthesis on a new machine, it gave the same sign-off figures (run record "handshake rebuild").
 
-The top's RTL changed twice after its last layout. A ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"). The TAP copy of the BIST results now comes through a request and acknowledge handshake with a valid flag, in place of a toggle that carried only the parity of the BIST ends, so the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). The top's layout on this RTL is not finished. Its build folder was lost with the machine after the finish round (run record "TAP copy handshake"), and the hop and the top were built again from synthesis at this RTL (run record "handshake rebuild"): the hop's sign-off gave the same figures again, and the top gave the same figures as before at every stage that ran, through the route stage (9 markers), the ECO stage (0 markers), the clock round (1 marker) and the touchup round (1 marker at a VSS landing, which the finish round covers with a keep-out; setup +6.7 ps at SS, hold +2.8 ps at FF). The finish round, the trim stage (which now routes the nets at the finish round's markers again), the grid stage, the GDS, the views, the picture, the top's sign-off, `make checks` and the well row's stand-in check have not run on it.
+The top level is not signed off, and its layout on the current RTL is not finished. The RTL differs from that of the last finished layout in two changes: a ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"); and the TAP copy of the BIST results comes through a request and acknowledge handshake with a valid flag, so that the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A build of the top on this RTL from synthesis takes about six and a half hours with the hop's, and one has run through the touchup round (run record "handshake rebuild"): 9 router markers after the route stage, none after the ECO stage, one after the clock round and one after the touchup round (an M3 spacing between a signal net and a VSS landing, whose net the trim stage takes off and routes again), with setup +6.7 ps at SS and hold +2.8 ps at FF. The trim stage, the grid stage, the GDS, the views, the picture, the top's sign-off, `make checks` and the well row's stand-in check have not run on this RTL.
 
-The last finished layout of the top is therefore that of commit 88dfc58 (run record "grid straps"), made with the RTL before both changes, and its netlist, GDS and views still hold the four crossing faults that the changes mend: a ring-side AHB access cut by a ring reset while its acknowledge crosses back is answered OKAY, with read data of 0 or a write that was not done (a window read in IDLE, and a window write or read refused in RUN); and the TAP copy of the BIST results keeps an older result when two BISTs end while TCK is stopped, or mixes two results when a ring reset falls at the TCK edge that copies the snapshot. The layout, sign-off and project-check figures of the top below come from that layout. A `make` of this commit builds the top anew from synthesis on the current RTL and hop.
+The last finished layout of the top is therefore that of commit 88dfc58 (run record "grid straps"), made with the RTL before both changes. Its netlist, GDS and views hold the four crossing faults that the changes mend: a ring-side AHB access cut by a ring reset while its acknowledge crosses back is answered OKAY, with read data of 0 or a write that was not done (a window read in IDLE, and a window write or read refused in RUN); and the TAP copy of the BIST results keeps an older result when two BISTs end while TCK is stopped, or mixes two results when a ring reset falls at the TCK edge that copies the snapshot. The picture above, the figures of the top below and the top's rows of the target table come from that layout. A `make` of the current commit builds the top anew from synthesis on the current RTL and hop.
 
-The top level is not signed off. Its last finished layout (commit 88dfc58, with the faults above) stands as follows:
+That layout stands as follows:
 
-- It was rebuilt from synthesis with a new trunk and rebuilt trees below the taps (run record "trunk rebuild"), routed again from the same global route with the trunk's guides moved up to M6 and M7 (run record "trunk on M6"), and rebuilt on the flavoured hop (run records "branch lift" and "leaf split"). `make top-eco` then runs four rounds on the routed top, each a repair script and `flow/scripts/top_eco_route.tcl`: `top_eco.tcl` into `build/nxr_ring/eco/`, `top_eco_clock.tcl` (the taps' leaves balanced on the extraction) into `build/nxr_ring/clock/eco/`, and `top_eco.tcl` again into `build/nxr_ring/touchup/eco/` and `build/nxr_ring/finish/eco/`. A trim stage follows into `build/nxr_ring/trim/eco/` (run record "skew trim"): with the hops' register arrivals and the flat slack through the top's hold buffers read from the flat ring, `top_eco_trim.tcl` fits the top's ring registers into the window that the hops leave under the skew limit by the flavour of the clock cells above them, `top_eco_trim_setup.tcl` sets the hold buffers on the hop inputs to LVT where flat setup needs it and moves a register off a branch's own net, and only that register's two nets are routed again. A grid stage then widens the top's M8 and M9 straps, which carry only power, from 1.6 to 2.0 um on the routed database into `build/nxr_ring/grid/eco/` (run record "grid straps"), so that no signal wire changes. The grid stage is the hand-off: the GDS, the views, the sign-off and the project checks read it.
-- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "grid straps"). Setup (+22.2 ps), hold (+3.6 ps), clock and signal slew, routing, DRC and IR (1.15%) all pass. The clock round gives a leaf whose far registers see more than sign-off's 60 ps of clock slew a copy of itself for them; the rebuild of the run record "branch lift" had failed there on three registers 84 um from their leaf (93.5 ps).
+- It was built by the flow of the section "Top-level flow" with one more ECO round, the finish round, between the touchup round and the trim stage; the finish round left no router marker, so its trim stage routed only the moved registers' nets (run records "leaf split", "skew trim" and "grid straps").
+- `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "grid straps"). Setup (+22.2 ps), hold (+3.6 ps), clock and signal slew, routing, DRC and IR (1.15%) all pass.
 - The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
-- Every project check passes: scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.8 ps), the ring insertion delay (568.0 ps, limit 600), the skew across partitions and turnarounds (97.8 ps, limit 100; 117.2 in the run record "leaf split"), flat setup and hold (+6.6 ps at SS, -19.0 before the trim; +3.6 ps at FF) and the clock-buffer IR summed over both levels (1.485%, limit 1.6; 1.659% before the grid stage). That layout's hop tree met its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
-- A trial of the clock balancing, on the branch `next` and apart from the hand-off (run record "clock balancing trial"): with the SRAMs clocked beside a leaf, the gated registers cut into compact leaves and every leaf padded to a common target, each hop's registers spread over 35.5 ps in the top (58.9 in the previous hand-off), the hops' registers alone skew 110.5 ps (127.7), and sign-off reads the hop's skew as 32.4 ps (43.2). A clock round that moves the west turnaround's gate feeds ahead of their tap brings the top's skew to 128.2 ps after that round, with the previous hand-off's hop (140.5 after all four rounds). The trial's hop does not sign off yet (scan-enable slew 0.330 ns against 0.32 on 11 pins, and its power no longer matches the record), and the top was not rebuilt on it.
-- A second trial on the branch `next` (run record "hop leaf flavours") adds an ECO stage to the hop: on the routed extraction, late padded leaves lose their pads, slow load pins get a buffer, and every leaf and its nearest pad take the flavour (SLVT, LVT or RVT) nearest a common target, then hold is repaired. The hop's registers then spread over 10.6 ps at SS (35.6 in the first trial, 59.0 in the previous hand-off), sign-off reads its clock skew as 21.3 ps and latency 227.3 ps, and every group but the record passes (its cell area and power differ from the previous hand-off's). In the previous hand-off's top, the hops' registers alone skew 91.8 ps; the whole check reads 144.2 ps there, since that top was balanced for the old hop. The top's target now takes the hop's late arrivals with the late derate, and each top ECO round sets its leaves' flavours too. The top was rebuilt on this hop on the branch (run record "branch lift"): its clock round also lifts a branch of a tap's register tree onto the tap's own net where the tree stage fed leaves beside the tap the long way round, and after four ECO rounds it has no router marker, setup +10.9 ps and hold +3.6 ps in sign-off. The skew check reads 120.9 ps (140.5 on the previous hand-off), insertion 588.2 ps and flat setup -19.0 ps (-28.1), but sign-off fails the clock slew at TT on three registers 84 um from their leaf (93.5 ps against 60), and the summed clock-buffer IR is 1.659%. That top was not handed off; the next rebuild (run record "leaf split") is the hand-off.
+- Every project check passes: scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.8 ps), the ring insertion delay (568.0 ps, limit 600), the skew across partitions and turnarounds (97.8 ps, limit 100), flat setup and hold (+6.6 ps at SS, +3.6 ps at FF) and the clock-buffer IR summed over both levels (1.485%, limit 1.6). Its hop tree met its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
 The RTL was frozen at the run record "RTL freeze" and changed twice since, in the top's ring reset crossings and in the TAP copy of the BIST results (run records "ring reset crossings" and "TAP copy handshake"). The figures come from the runs named in the last column, recorded in `runs/`. Rows of the top name layouts made before those changes, which hold the faults that the changes mend.
@@ -54,12 +52,24 @@ The RTL was frozen at the run record "RTL freeze" and changed twice since, in th
 
 Of the six ring mutants that survive, five change nothing that a port can show with fault-free SRAMs, as read from the RTL: a hop's BIST clear flag, the BIST drain length, the BIST's read strobe outside the march (its extra reads fall in the drain, on a word that reads as expected), an owner compare that only a write in RUN would reach, and the loader's read word after it has been used. The sixth, the ring-ready term of the TAP request's edge detector, differs only when the synchronized request rises in the very cycle in which ring ready rises, which no bench run aims at. The four-state check (`scripts/four_state.sh`) passes on the RTL of both levels, on the synthesized netlists (CI runs it on the netlists that it synthesizes) and, since the scan outputs are gated by test mode, on the final netlists (31 passed, 0 failed).
 
-Open points and known weaknesses of the RTL changes since the last top layout (run records "ring reset crossings" and "TAP copy handshake"):
+Open points and known weaknesses of the RTL changes since the last finished top layout (run records "ring reset crossings" and "TAP copy handshake"):
 
-- The top's layout on the changed RTL has run through the touchup round (run record "handshake rebuild"); the finish round, the trim and grid stages, its sign-off, `make checks` and the well row's stand-in check have not run on it. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8), gatesim on the synthesized and tree-stage netlists (24 of 24), and the clocks and electrical groups on the touchup round's database of the earlier build have run on it (run record "TAP copy handshake"). Whether the trim stage brings the skew across partitions within 100 ps on this top is not known: tap 0's leaves were up to 61.2 ps after their target after the touchup round.
+- The top's layout on the changed RTL has run through the touchup round (run record "handshake rebuild"); the trim and grid stages, its sign-off, `make checks` and the well row's stand-in check have not run on it. Of the sign-off, only the early run on the synthesized top, the crossings group on the placed top (8 of 8), gatesim on the synthesized and tree-stage netlists (24 of 24), and the clocks and electrical groups on a touchup round's database have run on it (run record "TAP copy handshake"). Whether the trim stage brings the skew across partitions within 100 ps on this top is not known: tap 0's leaves were up to 61.2 ps after their target after the touchup round.
 - The bench's sweep of a ring reset over the end of a BIST passes on the RTL before that change too: a zero-delay simulation shows only the cycle-level part of that hazard, not a copy edge that falls within a flop's setup and hold. For the same reason no bench run exercises the TAP's per-bit synchronizers of the snapshot or the valid flag's two-cycle margin, which rest on the crossings group and the SDC bound of one ring period.
 - Every BIST of the bench passes, so in the stopped-TCK cases an older whole result looks the same as the newest, and the only wrong copy they can show is the cleared one or a value that is no result. TCK is stopped only in Run-Test/Idle, well away from the BIST ends.
 - The bench's reset-cut sweeps step every cycle over the last 28 cycles of each undisturbed access and every 4 cycles before that, and some random repeats are fewer than before, to keep the bench within its time.
+
+## Top-level flow
+
+`make top-handoff` builds the top from synthesis against the routed hop's views (`flow/nxr_ring/flow.mk`): floorplan, scan, grid, placement, the tree stage, global route with its repair, and the route stage into `build/nxr_ring/final.odb`. Three ECO rounds follow on the routed database, each a repair script on the previous database's extraction and `flow/scripts/top_eco_route.tcl`, which routes again only the nets whose wires the script took off:
+
+1. The ECO stage, `top_eco.tcl` into `build/nxr_ring/eco/`: slew, setup and hold repair, and the nets at the route stage's markers routed again, with keep-outs over the supply landings there.
+2. The clock round, `top_eco_clock.tcl` into `build/nxr_ring/clock/eco/`: the taps' leaves balanced against the hops' registers on the extraction.
+3. The touchup round, `top_eco.tcl` again into `build/nxr_ring/touchup/eco/`.
+
+The trim stage then works on the touchup round's routed database into `build/nxr_ring/trim/eco/` (run record "skew trim"): with the hops' register arrivals and the flat slack through the top's hold buffers read from the flat ring, `top_eco_trim.tcl` fits the top's ring registers into the window that the hops leave under the skew limit by the flavour of the clock cells above them, and `top_eco_trim_setup.tcl` sets hold buffers on the hop inputs to LVT where flat setup needs it, moves a register off a branch's own net and takes off the wires of the nets at the touchup round's markers, with keep-outs over the supply landings there. Only those nets are routed again. The grid stage then widens the top's M8 and M9 straps, which carry only power, from 1.6 to 2.0 um on the routed database into `build/nxr_ring/grid/eco/` (run record "grid straps"), so that no signal wire changes. The grid stage is the hand-off: the GDS, the views, the sign-off and the project checks read it.
+
+A fourth round of `top_eco.tcl` on the touchup round's database, the finish round (`make top-finish`, into `build/nxr_ring/finish/eco/`), stays in the tree outside the chain and outside CI. It last ran at commit aad1e15; the layout of 88dfc58 has it between the touchup round and the trim stage.
 
 ## Project checks
 
