@@ -36,6 +36,7 @@ grid_straps           nxr_ring  sign-off    +22.2     0       +3.6 (FF)   0     
 ring_reset_crossings  nxr_hop   sign-off    +28.5     0       +13.9 (FF)  0         0       13,959 (die)
 tap_copy_handshake    nxr_ring  finish      +6.7      0       +3.6 (FF)   0         1       152,738 (die)
 handshake_rebuild     nxr_ring  touchup     +6.7      0       +2.8 (FF)   0         1       152,738 (die)
+well_row_retry        nxr_hop   sign-off    +28.5     0       +13.9 (FF)  0         0       13,959 (die)
 ====================  ========  ==========  ========  ======  ==========  ========  ======  =============
 
 The first hop route reached 0 markers, but its fill failed and the routed
@@ -202,3 +203,13 @@ trim stage now routes the nets at the finish round's markers again, and
 the ECO stage's route can be told the instance to free from its first
 attempt. The run was stopped in the finish round; the hand-off stays that
 of the run record "grid straps" (run record "handshake rebuild").
+
+The build folder was lost with the machine once more, and the hop and the
+top were started again from synthesis on a machine on which every stage
+took 1.7 to 1.9 times as long. The hop took 95 minutes and its sign-off
+gave the same figures (PASS, 28 groups); the top gave the same figures
+through global route and was stopped at the start of the route stage, since
+its layout would have needed about eight and a half hours more. The sign-off well check,
+tried again on the tree stage's database with fill, still counts the hops'
+n-wells without the hops' taps (2,480; all 5,786 reach a tap read flat), so
+its row stays pending (run record "well row retry").

@@ -8,9 +8,9 @@ The picture is made by `flow/scripts/gds_picture.py` from the top's GDS of the r
 
 ## Status
 
-The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. Rebuilt from synthesis on a new machine, it gave the same sign-off figures (run record "handshake rebuild").
+The hop partition is signed off: `signoff run signoff/nxr_hop.toml` ends in SIGNOFF PASS (28 groups) on the hop rebuilt from synthesis with port budgets that add up to the period, 489.5 ps outside each ring port and 5,972 ps outside each scan port in shift (run record "ring reset crossings"). Its setup slack is +28.5 ps at SS, on a ring input, and its hold slack +13.9 ps at FF. Rebuilt from synthesis on two more machines, it gave the same sign-off figures (run records "handshake rebuild" and "well row retry").
 
-The top level is not signed off, and its layout on the current RTL is not finished. The RTL differs from that of the last finished layout in two changes: a ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"); and the TAP copy of the BIST results comes through a request and acknowledge handshake with a valid flag, so that the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A build of the top on this RTL from synthesis takes about six and a half hours with the hop's, and one has run through the touchup round (run record "handshake rebuild"): 9 router markers after the route stage, none after the ECO stage, one after the clock round and one after the touchup round (an M3 spacing between a signal net and a VSS landing, whose net the trim stage takes off and routes again), with setup +6.7 ps at SS and hold +2.8 ps at FF. The trim stage, the grid stage, the GDS, the views, the picture, the top's sign-off, `make checks` and the well row's stand-in check have not run on this RTL.
+The top level is not signed off, and its layout on the current RTL is not finished. The RTL differs from that of the last finished layout in two changes: a ring reset no longer clears the loader's response, the BIST result snapshot or the ring's refusal of a TAP request, which another clock domain may still be copying when the reset comes (run record "ring reset crossings"); and the TAP copy of the BIST results comes through a request and acknowledge handshake with a valid flag, so that the copy holds the last result once TCK has run again, however many BISTs ended while it was stopped (run record "TAP copy handshake"). A build from synthesis on this RTL has run through the touchup round, 4 hours 26 minutes for the top after 56 minutes for the hop on the machine of its run record ("handshake rebuild"): 9 router markers after the route stage, none after the ECO stage, one after the clock round and one after the touchup round (an M3 spacing between a signal net and a VSS landing, whose net the trim stage takes off and routes again), with setup +6.7 ps at SS and hold +2.8 ps at FF. The trim stage, the grid stage, the GDS, the views, the picture, the top's sign-off, `make checks` and the well row's stand-in check have not run on this RTL.
 
 The last finished layout of the top is therefore that of commit 88dfc58 (run record "grid straps"), made with the RTL before both changes. Its netlist, GDS and views hold the four crossing faults that the changes mend: a ring-side AHB access cut by a ring reset while its acknowledge crosses back is answered OKAY, with read data of 0 or a write that was not done (a window read in IDLE, and a window write or read refused in RUN); and the TAP copy of the BIST results keeps an older result when two BISTs end while TCK is stopped, or mixes two results when a ring reset falls at the TCK edge that copies the snapshot. The picture above, the figures of the top below and the top's rows of the target table come from that layout. A `make` of the current commit builds the top anew from synthesis on the current RTL and hop.
 
@@ -18,7 +18,7 @@ That layout stands as follows:
 
 - It was built by the flow of the section "Top-level flow" with one more ECO round, the finish round, between the touchup round and the trim stage; the finish round left no router marker, so its trim stage routed only the moved registers' nets (run records "leaf split", "skew trim" and "grid straps").
 - `signoff run signoff/nxr_ring.toml` has run whole on it, in both modes with the power virus, and ended SIGNOFF OPEN: 27 groups pass, and only lvs is open, on the well check's pending row (run record "grid straps"). Setup (+22.2 ps), hold (+3.6 ps), clock and signal slew, routing, DRC and IR (1.15%) all pass.
-- The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in.
+- The sign-off well check counts the hops' n-wells without the hops' taps. That row is pending as a tool fault, and `scripts/check_wells.py` stands in. Tried again with signoff 1.6d on a GDS of the current RTL's top (the tree stage's database with fill), it counted 2,480 such n-wells, while `scripts/check_wells.py` found all 5,786 reaching a tap (run record "well row retry").
 - Every project check passes: scan, BIST, four-state, wells, utilization, channels, SLVT share, the trunk's leaves (4.8 ps), the ring insertion delay (568.0 ps, limit 600), the skew across partitions and turnarounds (97.8 ps, limit 100), flat setup and hold (+6.6 ps at SS, +3.6 ps at FF) and the clock-buffer IR summed over both levels (1.485%, limit 1.6). Its hop tree met its 230 ps and its 25 ps spread in sign-off (227.3 ps, 21.3 ps).
 - The trunk is routed on M6 at its minimum width, with M7 at 0.16 um: under every M7 strap the grid's stacks land on M6 at every rail and leave no room for the 0.16 um M6 wire that the tree stage asked for, so global route had put the whole trunk on M4. On M6 it takes about 313 ps to the hop pins at SS (about 400 ps on M4).
 
